@@ -1419,6 +1419,83 @@ package atu_tb_scenario_pkg;
       return r;
     endfunction
 
+    // four pages in one L2 TLB set, then a fifth
+    // A page's set is page[7:0] XOR PASID[7:0], so the pages of two PASIDs
+    // share one set with different low bytes. The reset sweep leaves the set
+    // empty and port 0 walks the four pages one at a time, so each takes an
+    // invalid way, and every later miss on them must hit with no AXI read. A
+    // fifth page then replaces one of the four, so asking for all four again
+    // must walk at least once.
+    localparam logic [63:0] REGION_WAYS = 64'h0000_0077_0000_0000;
+    localparam int WAYS_KEY = 'h370;
+
+    static task automatic l2tlb_ways();
+      int          pasids [2] = '{'h0E1, 'h1B6};
+      int          keys [2];
+      int          key_of [5];
+      int          page_of [5];
+      int          set;
+      longint      reads_before;
+      logic [31:0] misses_before;
+      logic [31:0] misses_after;
+      set = $urandom_range(0, 255);
+      $display("pages_faults: four pages in L2 TLB set %02h, then a fifth", set);
+      for (int p = 0; p < 2; p++) begin
+        set_pasid(pasids[p], 1);
+        keys[p] = add_binding(WAYS_KEY + p, 8'h70 + p, pasids[p], REGION_WAYS, 64'h100_0000, 4'hF);
+      end
+      for (int i = 0; i < 5; i++) begin
+        key_of[i] = keys[i % 2];
+        page_of[i] = ((i + 1) << 8) | ((set ^ pasids[i % 2]) & 'hFF);
+        map_page(pasids[i % 2], REGION_WAYS + 64'h1000 * page_of[i], 0, random_frame(), 1, 1);
+      end
+
+      // walk the four pages on port 0
+      for (int i = 0; i < 4; i++)
+        send(0, request_on_page(bindings[key_of[i]], page_of[i], 0));
+      wait_idle("L2 TLB set fill");
+
+      // ask ports 1 to 6 for them, two key misses and four page misses each
+      reads_before = axi_reads;
+      reg_read(REG_MISS_COUNT, misses_before);
+      for (int k = 1; k < PORTS - 1; k++)
+        for (int i = 0; i < 4; i++)
+          send(k, request_on_page(bindings[key_of[(i + k) % 4]], page_of[(i + k) % 4], i % 2));
+      wait_idle("L2 TLB set lookups");
+      reg_read(REG_MISS_COUNT, misses_after);
+      if (misses_after - misses_before != 6 * (PORTS - 2))
+        fail($sformatf("L2 TLB set %02h: MISS_COUNT moved by %0d, expected 6 on each of ports 1 to %0d",
+                       set, misses_after - misses_before, PORTS - 2));
+      if (axi_reads != reads_before)
+        fail($sformatf("L2 TLB set %02h: %0d AXI reads for four pages that its four ways should hold",
+                       set, axi_reads - reads_before));
+
+      // walk a fifth page, then ask port 7 for the four
+      send(0, request_on_page(bindings[key_of[4]], page_of[4], 0));
+      wait_idle("L2 TLB fifth page");
+      reads_before = axi_reads;
+      reg_read(REG_MISS_COUNT, misses_before);
+      for (int i = 0; i < 4; i++)
+        send(PORTS - 1, request_on_page(bindings[key_of[i]], page_of[i], 0));
+      wait_idle("L2 TLB set after the fifth page");
+      reg_read(REG_MISS_COUNT, misses_after);
+      if (misses_after - misses_before != 6)
+        fail($sformatf("L2 TLB set %02h: MISS_COUNT moved by %0d on port %0d, expected 6",
+                       set, misses_after - misses_before, PORTS - 1));
+      if (axi_reads == reads_before)
+        fail($sformatf("L2 TLB set %02h: all four pages still hit after a fifth page of the set was walked", set));
+      $display("pages_faults: port %0d walked again with %0d AXI reads after the fifth page", PORTS - 1,
+               axi_reads - reads_before);
+
+      // invalidate the keys and PASIDs
+      // The cases below count misses, so they must find the key caches and
+      // micro-TLBs with every entry invalid, as the reset left them.
+      for (int p = 0; p < 2; p++) begin
+        invalidate(make_desc(INV_KEY, 0, 0, 0, WAYS_KEY + p));
+        invalidate(make_desc(INV_PASID, 0, pasids[p], 0, 0));
+      end
+    endtask
+
     static task automatic test_pages_faults();
       longint unsigned block;
       longint unsigned entry;
@@ -1427,6 +1504,7 @@ package atu_tb_scenario_pkg;
       bring_up();
       axi_latency_min = 2;
       axi_latency_max = 12;
+      l2tlb_ways();
       set_pasid(PASID_F, 1);
       set_pasid(PASID_G, 1);
       set_pasid(PASID_H, 1);

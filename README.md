@@ -30,7 +30,7 @@ its shift-mode ECO.
 | Hit throughput | 100% | 100% | `signoff --only bench`, both levels |
 | Hit latency | at most 6 port cycles | 4 | `signoff --only bench`, both levels |
 | Testbench runs | all pass | 10 of 10 at both levels | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 / 17, partition 27 / 17 | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 / 17, partition 27 / 17 | `signoff --only mutants` |
 | Line / branch coverage | 90% | 99.5% / 99.2% (top) | `signoff --only coverage` |
 | Cells per partition | about 25,000 | 22,534 placed (UTLB_ENTRIES 32) | Partition size against the micro-TLB depth |
 | Cells at the top | about 18,000 | 39,736 placed, 12,163 of them buffers | Second top floorplan and clock tree |
@@ -122,8 +122,7 @@ in `signoff/pending`. In short:
 - Surviving mutants, from the last runs of `signoff --only mutants`: at the
   top, an early release of one partition's core-side reset synchronizer, a
   lost clear of a pointer synchronizer that is copied again inside the
-  crossing's hold, a slot release for a grant whose miss has gone, and the
-  clock of one L2 TLB way held at 0, which the bench does not notice and
-  needs a better test; in the partition, two in the acknowledge FIFO (a bit
+  crossing's hold, and a slot release for a grant whose miss has gone; in
+  the partition, two in the acknowledge FIFO (a bit
   of its close hold and one bit of its write-pointer synchronizer) and one
   in the control's acknowledge state. None of them has been traced further.
