@@ -507,6 +507,9 @@ package atu_tb_scenario_pkg;
             fail($sformatf("micro-TLB sweep set %0d: port %0d answered %0d hits in cycles %0d to %0d, not every one in the fourth",
                            set, k, window_count[k], window_best_latency[k], window_worst_latency[k]));
 
+        if (set == 0)
+          utlb_replacement(bindings[key], pasid, pages);
+
         // remap every page and invalidate the PASID, then expect one miss a page
         // The second set's range has an order above 36, so it covers the whole space.
         if (set == 0)
@@ -530,6 +533,63 @@ package atu_tb_scenario_pkg;
       clear_window();
       pasid_count = world_pasid_count;
       reg_write(REG_PASID_COUNT, {11'b0, pasid_count});
+    endtask
+
+    // two fills into a full micro-TLB replace two neighbouring entries
+    // One range descriptor then purges the two new pages, so each victim's
+    // page refills a freed entry and nothing else is replaced while every
+    // page of the set is asked for once, alone on its port.
+    static task automatic utlb_replacement(binding_t b, int pasid, logic [35:0] pages [UTLB_ENTRIES]);
+      logic [35:0] pair;
+      logic [31:0] misses_before;
+      logic [31:0] misses_after;
+      bit          fresh;
+      int          missed [PORTS][$];
+      $display("workload: micro-TLB replacement order");
+
+      // draw an aligned pair of pages that holds no page of the set
+      do begin
+        pair = {$urandom, $urandom} & ~36'd1;
+        fresh = 1;
+        foreach (pages[i])
+          if ((pages[i] & ~36'd1) == pair)
+            fresh = 0;
+      end while (!fresh);
+      map_page(pasid, sweep_va(pair), 0, random_frame(), 1, 1);
+      map_page(pasid, sweep_va(pair | 36'd1), 0, random_frame(), 1, 1);
+
+      // replace two entries on every port, then free both again
+      for (int k = 0; k < PORTS; k++) begin
+        send(k, sweep_request(b, pair));
+        send(k, sweep_request(b, pair | 36'd1));
+      end
+      wait_idle("micro-TLB replacement fills");
+      invalidate(make_desc(INV_RANGE, 1, pasid, sweep_va(pair), 0));
+
+      // ask for each entry's page once, expecting misses on the two victims alone
+      reg_read(REG_MISS_COUNT, misses_before);
+      for (int i = 0; i < UTLB_ENTRIES; i++) begin
+        clear_window();
+        for (int k = 0; k < PORTS; k++)
+          send(k, sweep_request(b, pages[(i + 4 * k) % UTLB_ENTRIES]), FLAG_WINDOW);
+        wait_idle("micro-TLB replacement probe");
+        for (int k = 0; k < PORTS; k++)
+          if (window_worst_latency[k] != 4)
+            missed[k].push_back(i);
+      end
+      reg_read(REG_MISS_COUNT, misses_after);
+      if (misses_after - misses_before != 2 * PORTS)
+        fail($sformatf("micro-TLB replacement: MISS_COUNT moved by %0d, expected two a port", misses_after - misses_before));
+
+      // a round-robin pointer gives two neighbouring victims, entry 31 next to entry 0
+      for (int k = 0; k < PORTS; k++) begin
+        $display("port %0d: replaced entries %p", k, missed[k]);
+        if (missed[k].size() != 2
+            || !(missed[k][1] == missed[k][0] + 1 || (missed[k][0] == 0 && missed[k][1] == UTLB_ENTRIES - 1)))
+          fail($sformatf("micro-TLB replacement on port %0d: entries %p replaced, not two neighbouring ones",
+                         k, missed[k]));
+      end
+      clear_window();
     endtask
 
     static function automatic longint unsigned sweep_va(logic [35:0] page);

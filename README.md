@@ -30,7 +30,7 @@ its shift-mode ECO.
 | Hit throughput | 100% | 100% | `signoff --only bench`, both levels |
 | Hit latency | at most 6 port cycles | 4 | `signoff --only bench`, both levels |
 | Testbench runs | all pass | 10 of 10 at both levels | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27 / 17, partition 27 / 17 | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 / 17, partition 27 / 18 | `signoff --only mutants` |
 | Line / branch coverage | 90% | 99.5% / 99.2% (top) | `signoff --only coverage` |
 | Cells per partition | about 25,000 | 22,534 placed (UTLB_ENTRIES 32) | Partition size against the micro-TLB depth |
 | Cells at the top | about 18,000 | 39,736 placed, 12,163 of them buffers | Second top floorplan and clock tree |
@@ -119,10 +119,18 @@ in `signoff/pending`. In short:
 - Two checks named in the review table have not run: the static IR drop at
   the top, and a placed-timing report showing that no path runs from an
   input port to an output port at either level.
-- Surviving mutants, from the last runs of `signoff --only mutants`: at the
-  top, an early release of one partition's core-side reset synchronizer, a
-  lost clear of a pointer synchronizer that is copied again inside the
-  crossing's hold, and a slot release for a grant whose miss has gone; in
-  the partition, two in the acknowledge FIFO (a bit
-  of its close hold and one bit of its write-pointer synchronizer) and one
-  in the control's acknowledge state. None of them has been traced further.
+- Surviving mutants, from the last runs of `signoff --only mutants`
+  (top 27 of 30 and 17 of 20 in control, partition 27 of 30 and 18 of 20).
+  At the top: an early release of one partition's core-side reset
+  synchronizer, a lost clear of a pointer synchronizer, a slot release in
+  the arbiter, and three in partitions' acknowledge FIFOs (a close flag
+  inverted, a write enable stuck at 1, a close term stuck at 0). In the
+  partition: two bits of the acknowledge FIFO's close hold and write-pointer
+  synchronizer, one in the control's acknowledge state, one in the fill
+  FIFO's write side and one in the miss FIFO's reset. Reading the RTL, none
+  of them changes an output that the specification defines under the
+  stated resets and protocols (the arbiter's release needs a grant whose
+  miss falls without its handshake, which only a partition reset on another
+  clock could cause; the acknowledge mutants add pulses or a cycle's delay
+  that the invalidation engine's OR and the unstated completion latency
+  hide). This is reasoning, not a proof, and no formal check was run.
