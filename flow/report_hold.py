@@ -32,6 +32,7 @@ foreach macro $macros {{
 read_db {database}
 set ::env(SIGNOFF_MODE) {mode}
 set ::clock_tree_built 1
+source flow/scripts/shift_case.tcl
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X

@@ -42,9 +42,9 @@ DRT-1231 at ``u_key_cache.entry_length[3][0]/SE``, and the stage repeated
 the repair with that cell's wires stripped too. The repeat had 2,770
 violations after its first pass and was still in its second when this
 record was written, so every figure below is from the database before it.
-The legalization after the repair moved 4,335 cells by up to 2.1 um
-(1,921 um in all), so the lock that should hold every old cell in place
-missed about 4,100 of them; why has not been traced.
+The 4,335 changed cells were later found to be all new (Shift-mode ECO of
+the 32-entry partition), and that record also gives the real cause of the
+shift-mode miss.
 
 .. list-table::
    :header-rows: 1

@@ -163,6 +163,7 @@ if {[llength $missing] || $partial} {
 # Read the top's constraints in this mode, with the clock tree built
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+source flow/scripts/shift_case.tcl
 read_sdc flow/sdc/atu_top.sdc
 set_propagated_clock [all_clocks]
 

@@ -9,12 +9,12 @@ set spef $results/9_eco.spef
 # Run each step in a session of its own. Extraction drops the router's patches
 # from the database that it runs on, so a session that extracts never writes
 # the database, and each mode is judged with its own sign-off constraints.
-proc eco_step {step {mode ""} {strip_pins ""}} {
-  puts "eco: $step $mode"
-  set log $::results/reports/eco_${step}_$mode.log
+proc eco_step {step {mode ""} {corner ""} {strip_pins ""}} {
+  puts "eco: $step $mode $corner"
+  set log $::results/reports/eco_${step}_$mode[expr {$corner eq "" ? "" : "_$corner"}].log
   file mkdir [file dirname $log]
   set failed [catch {
-    exec env ECO_STEP=$step ECO_MODE=$mode ECO_STRIP_PINS=[join $strip_pins " "] openroad -no_init -no_splash -exit \
+    exec env ECO_STEP=$step ECO_MODE=$mode ECO_CORNER=$corner ECO_STRIP_PINS=[join $strip_pins " "] openroad -no_init -no_splash -exit \
       -threads $::env(THREADS) [info script] |& tee $log >@ stdout 2>@ stderr
   } message]
   return [list $failed $message $log]
@@ -35,29 +35,41 @@ proc pins_without_access {log} {
 if {![info exists ::env(ECO_STEP)]} {
   file copy -force $results/8_route.odb $database
   if {![info exists eco_modes]} {
-    set eco_modes {func shift}
+    set eco_modes {shift func}
   }
+  # Each mode is repaired at one corner a session, as sign-off times it. With
+  # several corners loaded, at_mean_arrival picks the register nearest the
+  # mean over all of them, and a port budget then counts from another register
+  # than sign-off's: in the partition's shift mode the two lie up to 100 ps
+  # apart, on the pclk and core_clk trees.
+  set extracted ""
   foreach mode $eco_modes {
-    lassign [eco_step extract] failed message
-    if {$failed} {
-      error "eco: extraction failed: $message"
-    }
+    foreach corner {slow fast} {
+      set state [expr {[file exists $database] ? [file mtime $database] : ""}]
+      if {$state ne $extracted} {
+        lassign [eco_step extract] failed message
+        if {$failed} {
+          error "eco: extraction failed: $message"
+        }
+        set extracted $state
+      }
 
-    # Repeat a repair whose routing stops on a pin without an access point,
-    # with the wires of that pin's cell stripped too. The repair itself is the
-    # same each time, since the thread count is fixed.
-    set strip_pins {}
-    for {set attempt 1} {1} {incr attempt} {
-      lassign [eco_step repair $mode $strip_pins] failed message log
-      if {!$failed} {
-        break
+      # Repeat a repair whose routing stops on a pin without an access point,
+      # with the wires of that pin's cell stripped too. The repair itself is
+      # the same each time, since the thread count is fixed.
+      set strip_pins {}
+      for {set attempt 1} {1} {incr attempt} {
+        lassign [eco_step repair $mode $corner $strip_pins] failed message log
+        if {!$failed} {
+          break
+        }
+        set new_pins [lmap pin [pins_without_access $log] { expr {$pin in $strip_pins ? [continue] : $pin} }]
+        if {![llength $new_pins] || $attempt >= 4} {
+          error "eco: $mode repair at the $corner corner failed: $message"
+        }
+        puts "eco: $mode repair stopped on pins without access: $new_pins; stripping their cells' wires too"
+        lappend strip_pins {*}$new_pins
       }
-      set new_pins [lmap pin [pins_without_access $log] { expr {$pin in $strip_pins ? [continue] : $pin} }]
-      if {![llength $new_pins] || $attempt >= 4} {
-        error "eco: $mode repair failed: $message"
-      }
-      puts "eco: $mode repair stopped on pins without access: $new_pins; stripping their cells' wires too"
-      lappend strip_pins {*}$new_pins
     }
   }
   file delete $spef
@@ -68,15 +80,68 @@ if {![info exists ::env(ECO_STEP)]} {
 if {$::env(ECO_MODE) ne ""} {
   set ::env(SIGNOFF_MODE) $::env(ECO_MODE)
 }
-source [file dirname [info script]]/open.tcl
+if {$::env(ECO_STEP) eq "extract"} {
+  set session_corners {slow fast}
+  source [file dirname [info script]]/open.tcl
+} else {
+  # One corner in the session, loaded as open.tcl loads each
+  set session_corners [list $::env(ECO_CORNER)]
+  source [file dirname [info script]]/platform.tcl
+  source $::env(FLOW_CFG)
+  source $platform_dir/liberty_suppressions.tcl
+  set reports $results/reports
+  define_corners {*}$session_corners
+  set tag [dict get {slow SS fast FF} $::env(ECO_CORNER)]
+  foreach vt $vt_flavours {
+    foreach lib [liberty_files $tag $vt] {
+      read_liberty $lib
+    }
+  }
+  foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+  }
+  read_db $results/9_eco.odb
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
 source [file dirname [info script]]/fences.tcl
 if {[info exists ::env(PARTITION_VIEWS)]} {
-  foreach corner {slow fast} {
+  foreach corner $session_corners {
     read_liberty -corner $corner $::env(PARTITION_VIEWS)/${partition_master}_$corner.lib
   }
 }
 set ::clock_tree_built 1
-open_stage 9_eco.odb
+if {$::env(ECO_STEP) eq "extract"} {
+  open_stage 9_eco.odb
+} else {
+  # The shift mode holds scan_en at 1. OpenSTA then passes no rising edge
+  # through an ICG cell, whose SE pin scan_en drives, and leaves the 5,900
+  # registers behind the partition's clock gates untimed; sign-off times them.
+  # Hold the scan flops' SE pins (and the partitions' scan_en pins at the
+  # top) at 1 instead, so that this session times
+  # every register and picks the port budgets' reference register among all
+  # of them, as sign-off does.
+  rename ::set_case_analysis ::eco_set_case_analysis
+  proc ::set_case_analysis {value objects} {
+    if {$value eq "1" && [llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+      set pins {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[string match SDF* [$master getName]]} {
+          lappend pins [$inst getName]/SE
+        } elseif {[$master isBlock] && [$inst findITerm scan_en] ne "NULL"} {
+          lappend pins [$inst getName]/scan_en
+        }
+      }
+      puts "eco: scan_en held at 1 on [llength $pins] scan flop and partition pins, clear of the clock gates"
+      ::eco_set_case_analysis 1 [get_pins $pins]
+    } else {
+      ::eco_set_case_analysis $value $objects
+    }
+  }
+  read_sdc $::env(FLOW_SDC)
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
 set_propagated_clock [all_clocks]
 
 # Extract the wires
@@ -87,25 +152,22 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-# Read the extracted wires at both corners; the rules have one set
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+# Read the extracted wires; the rules have one set
+read_spef $spef
 
-# Judge the routed timing. In the shift mode every port budget counts from
-# one scan_clk register, which may lie on either domain's tree, and the two
-# trees reach their registers up to 100 ps apart. Sign-off took a register
-# 40 ps earlier than this session's, so the shift repair keeps 45 ps.
+# Judge the routed timing at this corner. Shift-mode port paths keep 10 ps,
+# since a block's hold reads 4 to 6 ps worse in flat timing than alone.
 set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
 if {![info exists eco_hold_margin]} {
-  set eco_hold_margin [expr {$mode eq "shift" ? 45 : 5}]
+  set eco_hold_margin [expr {$mode eq "shift" ? 10 : 5}]
 }
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: %s mode, worst setup slack %.1f ps, hold slack %.1f ps" $mode $setup_slack $hold_slack]
-report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/eco_hold_$mode.txt
+puts [format "eco: %s mode at the %s corner, worst setup slack %.1f ps, hold slack %.1f ps" $mode $corner $setup_slack $hold_slack]
+report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/eco_hold_${mode}_$corner.txt
 if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
-  puts "eco: $mode mode needs no repair"
+  puts "eco: $mode mode needs no repair at the $corner corner"
   exit
 }
 
@@ -182,17 +244,17 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $mode mode, [llength $changed] cells changed, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion_$mode.rpt
+puts "eco: $mode mode at the $corner corner, [llength $changed] cells changed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_${mode}_$corner.rpt
 global_connect
 
 # Route the touched nets
 if {[info exists ::env(ROUTE_THREADS)]} {
   set_thread_count $::env(ROUTE_THREADS)
 }
-detailed_route -output_drc $reports/eco_drc_$mode.rpt -verbose 1
+detailed_route -output_drc $reports/eco_drc_${mode}_$corner.rpt -verbose 1
 if {![design_is_routed]} {
-  error "nets are left unrouted after the $mode ECO"
+  error "nets are left unrouted after the $mode ECO at the $corner corner"
 }
 report_design_area
 

@@ -1,0 +1,78 @@
+Shift-mode ECO of the 32-entry partition
+========================================
+
+Sign-off failed the routed partition (Routed 32-entry partition) on hold in
+the shift mode only, by 32.6 ps at SS on 192 endpoints from ``fill_data`` to
+``fill_write_data``. The ECO stage had seen +8.3 ps on the same database and
+repaired nothing.
+
+Cause
+-----
+
+The shift mode holds ``scan_en`` at 1. The partition's 49 ICG cells take
+``scan_en`` on their SE pins, and OpenSTA passes no rising edge through an
+ICG cell whose SE pin is held at 1. A session of the flow therefore timed
+only 1,400 of the partition's 7,324 registers in the shift mode, while
+sign-off times all of them. The untimed registers include
+``fill_write_data``, and they also drop out of the mean that picks the
+reference register of every shift-mode port budget. A probe session on the
+routed database, at SS alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` held at
+     - Registers timed
+     - Mean ``scan_clk`` arrival
+     - Worst hold
+   * - the port (as the SDC says)
+     - 1,400
+     - 379.0 ps
+     - +14.4 ps
+   * - the scan flops' SE pins
+     - 7,324
+     - 358.2 ps
+     - -41.1 ps (``fill_write_data[4]``)
+
+The second row matches sign-off's figure and endpoints within the
+difference of the two extractions.
+
+Fix
+---
+
+The ECO stage now holds ``scan_en`` at 1 on the scan flops' SE pins (and on
+the partitions' ``scan_en`` pins at the top) instead of at the port, so that
+every register is timed, and it repairs each mode at one corner a session,
+as sign-off times it. The shift-mode hold margin went back from 45 ps to
+10 ps. The own hold report at TT and the flat timing script hold
+``scan_en`` the same way.
+
+The earlier rerun with 45 ps of margin (Routed 32-entry partition) changed
+4,335 cells. A probe that repeated it found no old cell moved or resized:
+all 4,335 were new, although RSZ-0032 reported 211 hold buffers. The
+record's suspicion of a failed placement lock was wrong.
+
+Result
+------
+
+At SS the repair found 276 endpoints and inserted 473 hold buffers, which
+left 951 nets to route again. Detailed routing then ran over the whole
+block:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1358.     (pass 0, 36 minutes)
+   [INFO DRT-0199]   Number of violations = 600.      (pass 1, about 40 minutes)
+   [ERROR DRT-1231] Pin u_fill_fifo.storage\[0\]\[173\]$_DFFE_PP_/SE does not have access point
+
+The stage's retry (strip that cell's wires and repeat) would have started
+the route again from its first pass, so the run was stopped there, after
+about 100 minutes, to leave the machine to the top. The partition's routed
+database, GDS and views are still those of Routed 32-entry partition, and
+its shift-mode hold miss stands. Nothing after the repair was measured: the
+fast-corner and functional-mode steps did not run.
+
+The route of 473 buffers cost as much as a third of the block's first
+route, because M2 and M3 are half full. The next partition run should give
+the router room on M4 and M5 and repair shift-mode hold before routing, with
+every register timed.
