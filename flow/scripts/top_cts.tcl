@@ -124,6 +124,14 @@ foreach {port mux} {core_clk u_core_clock_mux fabric_clk u_fabric_clock_mux} {
 }
 legalize
 
+# Fix the muxes in place. The tree builder otherwise clones a mux for each
+# distant group of its sinks and moves the mux and every clone to the middle
+# of its group, which left a 1 mm net from the core_clk pin to two clones
+# and the mux 80 um up, 235 ps before the mux at SS.
+foreach mux {u_core_clock_mux.u_mux u_fabric_clock_mux.u_mux} {
+  [$block findInst $mux] setPlacementStatus FIRM
+}
+
 # Clone clock inverters next to their registers
 repair_clock_inverters
 
@@ -150,54 +158,173 @@ if {![info exists clock_buffers]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
-# Drive each partition clock pin from a trunk: a buffer at the source, one in
-# the strip above the SRAMs on the centre line, and one for each half of the
-# row, which drives its four pins
+# Drive the partition clock pins from an H-tree of repeaters: from the source
+# up to the strip above the SRAMs on the centre line, out to the middle of
+# each half of the row, to the middle of each pair, and to each pin. A first
+# trunk of four buffers, with a 260 um net to each half, read 450 ps at the
+# pins at SS: unrepeated clock wire costs about 1 ps/um there. Repeaters
+# 37.5 um apart took 22 ps a stage, mostly their own delay, so they stand up
+# to 90 um apart. The row is symmetric about the centre line, so every pin
+# sees the same buffers and the same length of wire.
 set trunk_master [$db findMaster $clock_root_buffer]
+set repeater_master $trunk_master
+if {![info exists trunk_step]} {
+  set trunk_step 90.0
+}
 set sram_north 0
 foreach sram $srams {
   set sram_north [expr {max($sram_north, [[$sram getBBox] yMax])}]
 }
 set row_south [[[lindex $partitions 0] getBBox] yMin]
-set strip_y [expr {($sram_north + $row_south) / 2}]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set strip_y [expr {($sram_north + $row_south) / 2.0 / $dbu}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set trunk_count 0
 
-proc trunk_buffer {name x y input_net} {
-  global block trunk_master
-  set inst [odb::dbInst_create $block $trunk_master $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+proc trunk_buffer {name master x y input_net} {
+  global block dbu trunk_count
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
+  incr trunk_count
   return $net
 }
 
-set halves [list [lrange $partitions 0 3] [lrange $partitions 4 7]]
+# Repeaters from (x0 y0) to (x1 y1), upright first, at most trunk_step apart,
+# the last at the far end; returns the last one's output net
+proc trunk_leg {name input_net x0 y0 x1 y1} {
+  global repeater_master trunk_step
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set net $input_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / double($count)}]
+    if {$along <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set y $y1
+      set rest [expr {$along - abs($y1 - $y0)}]
+      set x [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}]
+    }
+    set net [trunk_buffer ${name}_$i $repeater_master $x $y $net]
+  }
+  return $net
+}
+
 dict for {pin_name source_net} $trunk_sources {
   set driver [$source_net getFirstOutput]
   if {$driver ne "NULL"} {
-    set box [$driver getBBox]
+    lassign [pin_point $driver] source_x source_y
   } else {
     set box [[lindex [$source_net getBTerms] 0] getBBox]
+    set source_x [expr {[$box xMin] / double($dbu)}]
+    set source_y [expr {max([$box yMax], [$core yMin]) / double($dbu)}]
   }
-  set source_x [$box xMin]
-  set source_y [expr {max([$box yMax], [$core yMin])}]
-  set root_net [trunk_buffer ${pin_name}_trunk_root $source_x $source_y $source_net]
-  set centre_net [trunk_buffer ${pin_name}_trunk_centre $centre_x $strip_y $root_net]
-  set index 0
-  foreach half $halves {
-    set xs [lmap partition $half {lindex [pin_point [$partition findITerm $pin_name]] 0}]
-    set half_net [trunk_buffer ${pin_name}_trunk_half$index [expr {[mean $xs] * $dbu}] $strip_y $centre_net]
-    foreach partition $half {
-      [$partition findITerm $pin_name] connect $half_net
+  set root_net [trunk_buffer ${pin_name}_trunk_root $trunk_master $source_x $source_y $source_net]
+  set centre_net [trunk_leg ${pin_name}_trunk_centre $root_net $source_x $source_y $centre_x $strip_y]
+  foreach half {0 1} {
+    set members [lrange $partitions [expr {4 * $half}] [expr {4 * $half + 3}]]
+    set xs [lmap partition $members {lindex [pin_point [$partition findITerm $pin_name]] 0}]
+    set half_x [mean $xs]
+    set half_net [trunk_leg ${pin_name}_trunk_half$half $centre_net $centre_x $strip_y $half_x $strip_y]
+    foreach pair {0 1} {
+      set pair_xs [lrange $xs [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+      set pair_x [mean $pair_xs]
+      set pair_net [trunk_leg ${pin_name}_trunk_pair$half$pair $half_net $half_x $strip_y $pair_x $strip_y]
+      foreach partition [lrange $members [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        set iterm [$partition findITerm $pin_name]
+        lassign [pin_point $iterm] pin_x pin_y
+        set leaf_name ${pin_name}_trunk_[$partition getName]
+        set leaf_net [trunk_leg $leaf_name $pair_net $pair_x $strip_y $pin_x [expr {$pin_y - 2.0}]]
+        $iterm connect $leaf_net
+      }
     }
-    incr index
   }
-  puts "cts: partition $pin_name pins driven by their own trunk from [$source_net getName]"
+  puts "cts: partition $pin_name pins driven by an H-tree from [$source_net getName]"
 }
+puts "cts: $trunk_count trunk buffers"
 set_propagated_clock [all_clocks]
+legalize
+estimate_parasitics -placement
+
+# Report the partition pins' arrivals at SS
+update_arrivals
+foreach pin_name {core_clk scan_clk} {
+  set times [lmap partition $partitions {arrival [get_pins [$partition getName]/$pin_name] $pin_name slow}]
+  dict set partition_pin_mean $pin_name [mean $times]
+  puts "cts: partition $pin_name pins at [join [lmap time $times {format %.1f $time}] { }] ps at SS"
+}
+
+# Delay a clock's tree behind a chain of buffers at its root until the mean
+# arrival of its registers at the slow corner is within half a buffer of the
+# target. The loads of net, except those in keep, move behind the chain. The
+# first buffer measures a buffer's delay, and the rest go in batches.
+# Buffers track the tree's own cells over the corners better than delay
+# cells would.
+if {![info exists delay_cell]} {
+  set delay_cell BUFx2_ASAP7_75t_SL
+}
+proc clock_mean {clock corner} {
+  update_arrivals
+  set arrivals [register_arrivals]
+  return [mean [dict get $arrivals $clock,$corner]]
+}
+proc delay_tree {clock net keep x y target} {
+  global block db dbu delay_cell
+  set master [$db findMaster $delay_cell]
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [$iterm getInst] ni $keep ? $iterm : [continue]}
+  }]
+  set mean [clock_mean $clock slow]
+  puts [format "cts: %s registers at %.1f ps at SS, target %.1f ps" $clock $mean $target]
+  set step 0.0
+  set count 0
+  set batch 1
+  while {$mean + max($step, 1.0) / 2 < $target} {
+    if {$count + $batch > 60} {
+      error [format "cts: %s registers still at %.1f ps after %d delay buffers" $clock $mean $count]
+    }
+    for {set i 0} {$i < $batch} {incr i} {
+      set inst [odb::dbInst_create $block $master ${clock}_delay$count]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      set tail [odb::dbNet_create $block ${clock}_delay${count}_net]
+      $tail setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tail
+      }
+      [$inst findITerm A] connect [expr {$count ? [$block findNet ${clock}_delay[expr {$count - 1}]_net] : $net}]
+      [$inst findITerm Y] connect $tail
+      incr count
+    }
+    estimate_parasitics -placement
+    set now [clock_mean $clock slow]
+    if {$count == $batch} {
+      set step [expr {$now - $mean}]
+    }
+    puts [format "cts: %s registers at %.1f ps after %d delay buffers" $clock $now $count]
+    set mean $now
+    set batch [expr {max(1, int(($target - $mean) / max($step, 5.0)))}]
+  }
+  return $count
+}
+
+# Balance the top's core_clk registers against the partitions' registers, at
+# the partition pins' mean arrival plus the routed partition's own mean
+# core_clk insertion at SS (312.9 ps). The partitions' trunk stays on the
+# mux, ahead of the chain.
+if {![info exists partition_core_latency]} {
+  set partition_core_latency 312.9
+}
+set core_mux [$block findInst u_core_clock_mux.u_mux]
+lassign [pin_point [$core_mux findITerm Y]] mux_x mux_y
+delay_tree core_clk [[$core_mux findITerm Y] getNet] [list [$block findInst core_clk_trunk_root]] $mux_x $mux_y \
+  [expr {[dict get $partition_pin_mean core_clk] + $partition_core_latency}]
 legalize
 estimate_parasitics -placement
 
@@ -297,11 +424,15 @@ foreach sram $srams {
 legalize
 estimate_parasitics -placement
 
-# fabric_clk is left about 190 ps ahead of core_clk. Delay cells ahead of
-# its mux added about 63 ps each to the registers, but the arrivals that this
-# session reads did not move with them, so a loop on them overshot by 750 ps.
-# Hold repair covers the paths between the two domains until the balance is
-# measured another way.
+# Balance fabric_clk to core_clk at the registers. The AHB block's small
+# tree reaches its registers well before the core tree. The chain follows
+# the mux, as the core chain does, so that scan_clk reaches both trees
+# through equal delays too: with the fabric chain ahead of its mux, scan
+# paths from AHB registers into the core missed hold by 370 ps.
+set fabric_mux [$block findInst u_fabric_clock_mux.u_mux]
+lassign [pin_point [$fabric_mux findITerm Y]] mux_x mux_y
+set core_mean [clock_mean core_clk slow]
+delay_tree fabric_clk [[$fabric_mux findITerm Y] getNet] {} $mux_x $mux_y $core_mean
 
 # Report the tree before repair
 report_clock_skew -setup -digits 1 > $reports/cts_skew.txt
