@@ -928,6 +928,18 @@ its inputs. This keeps hold buffers off most SRAM inputs at FF. ``fabric_clk``
 is balanced to ``core_clk`` at the AHB registers. Each ``pclk<k>`` enters at
 the north edge above partition k and goes straight to its pin.
 
+In the layout the two clock muxes are fixed beside their pins before the
+tree is built, because the tree builder would otherwise clone them and move
+them away. The partitions' ``core_clk`` and ``scan_clk`` pins leave the tree
+and are driven by an H-tree of repeaters from the mux (or the ``scan_clk``
+pin) through the strip above the SRAMs, so that all eight see equal buffers
+and wire. A partition reaches its own registers about 313 ps after its pin
+at SS, so the top's ``core_clk`` and ``fabric_clk`` trees are delayed by a
+chain of buffers after each mux until their registers meet the partitions'
+registers. The top's insertion is then well above 350 ps. That is the
+price of skew within 100 ps across the hierarchy, and the insertion target
+is listed as missed.
+
 .. list-table::
    :header-rows: 1
 

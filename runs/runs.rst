@@ -129,3 +129,33 @@ in this folder, named in the last column by title.
      - -
      - -
      - Second top floorplan and clock tree
+   * - Shift-mode ECO, every register timed
+     - atu_port
+     - ECO repair at SS; route stopped in its third pass
+     - -
+     - -
+     - -41.1 before repair (276 endpoints, 473 buffers)
+     - -
+     - 600 after pass 1
+     - -
+     - Shift-mode ECO of the 32-entry partition
+   * - Top clock tree with partition trunks
+     - atu_top
+     - clock tree
+     - +10.6
+     - 0
+     - +0.6 after 10,646 buffers
+     - -
+     - -
+     - -
+     - Top clock tree with partition trunks
+   * - First route of the top
+     - atu_top
+     - detailed route, first pass
+     - +10.2 (global route)
+     - 0
+     - -3.8 at FF (global route)
+     - 0
+     - 20,529 after pass 1
+     - -
+     - First route of the top

@@ -1,4 +1,4 @@
-# Top global and detailed routing
+# Top global routing
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/fences.tcl
@@ -60,8 +60,6 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
 report_design_area
-write_guides $results/route.guide
-write_db $results/7_grt.odb
 
 # Check antennas on the global routes
 set antenna_violations [check_antennas -report_file $reports/grt_antennas.txt]
@@ -70,22 +68,5 @@ if {$antenna_violations} {
   repair_antennas -iterations 5 -ratio_margin 30
   check_placement -verbose
 }
-
-# Route in detail within the top's signal layers. THREADS may be raised for
-# this stage alone.
-if {[info exists ::env(ROUTE_THREADS)]} {
-  set_thread_count $::env(ROUTE_THREADS)
-}
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
-set_thread_count $::env(THREADS)
-
-# Check antennas and connectivity on the final wires
-set antenna_violations [check_antennas -report_file $reports/route_antennas.txt]
-puts "route: $antenna_violations nets break an antenna rule after detailed routing"
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-report_design_area
-
-write_db $results/8_route.odb
+write_guides $results/route.guide
+write_db $results/7_grt.odb

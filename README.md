@@ -15,8 +15,10 @@ level before their completion returns. The block is built in ASAP7 at a
 
 **Status: not signed off.** The RTL, testbench, protocol models and the flow
 are in place at both levels. The partition is routed and fails sign-off only
-on hold in the shift mode. The top is placed on its second floorplan and has
-no routed database. The RTL freeze is open; see the open items below.
+on hold in the shift mode. The top has a clock tree that meets setup and
+hold after repair, and a global route without overflow; its detailed route
+has not finished, so it has no routed database, GDS or sign-off run. The
+RTL freeze is open; see the open items below.
 
 ## Targets and results
 
@@ -37,17 +39,17 @@ its shift-mode ECO.
 | Setup at SS, placed partition | met | pclk +97 ps, core_clk +175 ps | Partition size against the micro-TLB depth |
 | Setup at SS, placed top | met | core_clk +11.9 ps, fabric_clk +61.3 ps (ideal clocks) | Second top floorplan and clock tree |
 | Setup, routed partition | met | +18.9 ps, worst over modes and corners | `signoff run` on the routed 32-entry partition |
-| Hold, routed partition | met in both modes | func met; shift -32.6 ps at SS (192 endpoints), -27.3 ps at TT | Routed 32-entry partition |
+| Hold, routed partition | met in both modes | func met; shift -32.6 ps at SS (192 endpoints), -36.0 ps at TT | Routed 32-entry partition, Shift-mode ECO of the 32-entry partition |
 | Hold buffers | 8% partition, 10% top | 2.42% partition (routed); top not measured on its second floorplan | Routed 32-entry partition |
 | SLVT | at most 25% a level | 0.9% partition | Routed 32-entry partition |
 | Partition utilization | 58% | 60.0% routed | Routed 32-entry partition |
 | Partition outline | about 2:1 | 65 x 130 um | Partition size against the micro-TLB depth |
 | Top outline | about 3:1 | 839.8 x 280.8 um | Second top floorplan and clock tree |
 | Channels between partitions | at most 12 um | 10 um | Second top floorplan and clock tree |
-| Clock skew within a domain | 80 ps | partition pclk 50.2, core_clk 64.9, scan_clk 108.9 ps at SS; top core_clk 90.6 ps (clock tree stage) | Routed 32-entry partition, Second top floorplan and clock tree |
-| Insertion within a level | 350 ps | partition pclk 290, core_clk 313 ps mean at SS; top core_clk 461.5 ps (clock tree stage) | Routed 32-entry partition, Second top floorplan and clock tree |
-| Top pin to partition registers | 595 ps | not measured | |
-| Skew across the hierarchy | 100 ps | not measured | |
+| Clock skew within a domain | 80 ps | partition pclk 50.2, core_clk 64.9, scan_clk 108.9 ps at SS; top core_clk 123.4 ps (clock tree stage) | Routed 32-entry partition, Top clock tree with partition trunks |
+| Insertion within a level | 350 ps | partition pclk 290, core_clk 313 ps mean at SS; top core_clk 631.9 ps (clock tree stage, delayed to meet the partitions) | Routed 32-entry partition, Top clock tree with partition trunks |
+| Top pin to partition registers | 595 ps | about 570 ps at SS (partition pins 253 to 274 ps plus the partition's own 313 ps), an estimate from two runs | Top clock tree with partition trunks |
+| Skew across the hierarchy | 100 ps | about 60 ps at SS between the mean of the top's core_clk registers and the partitions', an estimate from two runs | Top clock tree with partition trunks |
 | Static IR drop | 3% a rail (1% partition, 2% top) | not run | |
 | DRC, LVS | clean | partition passes | `signoff run` on the routed 32-entry partition |
 
@@ -100,18 +102,28 @@ SIGNOFF PASS, and the RTL is not frozen. Each miss is listed with its figure
 in `signoff/pending`. In short:
 
 - The routed partition fails sign-off only on hold in the shift mode
-  (-32.6 ps on 192 port inputs at SS). The ECO stage now keeps 45 ps of
-  hold margin in that mode; its run had not finished, so no figure comes
-  from it yet.
-- The top's clock tree is not settled. With the partitions' clock pins off
-  the tree and on their own trunks, the registers arrive at 461.5 ps mean at
-  SS (303.4 ps at FF), but after repair setup misses by 212 ps from the
-  partitions to the arbiter and hold by 161 ps between `fabric_clk` and
-  `core_clk`, which is left about 190 ps ahead because the arrivals read
-  inside the stage do not follow inserted delay cells. The top has no routed
-  database, GDS or sign-off run.
-- The SRAM clock taps are chosen on the same in-stage arrivals, so the
-  measured advance can differ from the 30 to 40 ps target.
+  (-32.6 ps on 192 port inputs at SS). The flow's own sessions had held
+  `scan_en` at the port, so OpenSTA left every register behind a clock gate
+  untimed in that mode. With every register timed the ECO repairs the miss
+  with 473 hold buffers, but their detailed route did not finish (Shift-mode
+  ECO of the 32-entry partition). The next partition run should repair
+  shift-mode hold before routing and leave the router more room on M4 and
+  M5.
+- The top's clock tree meets setup and hold after repair, with 10,646 hold
+  buffers. Most of them sit on the port-link inputs: the top has no register
+  on `pclk0` to `pclk7`, so each link input's budget counts from the clock's
+  edge, while the partition's view asks for 231 ps of hold at SS. Padding the
+  partition's link inputs against its clock pin would move that delay into
+  the partition, which is built once. The hold-buffer share at the top has
+  not been measured.
+- The top's global route ends with 0 overflow (M2 17.7%), setup +10.2 ps and
+  hold -3.8 ps at FF after repair. Its detailed route had 20,529 violations after
+  the first pass and had not finished; no ECO, finish, GDS or sign-off run
+  of the top exists.
+- The top's `core_clk` insertion (631.9 ps at SS) misses 350 ps, because
+  its trees are delayed to meet the partitions' registers, and its spread
+  (123.4 ps) misses 80 ps. SRAM clock advance ranges from -41.6 to +31.5 ps
+  against 30 to 40 ps.
 - `scan_clk` spreads 108.9 ps in the partition against 80 ps.
 - Flat timing, the top's IR drop and the clock targets across the hierarchy
   need a routed top. The scan shift passes through all eight chains of the
