@@ -39,8 +39,22 @@ check-floorplan-final-%:
 	openroad -python -exit scripts/check_floorplan.py --level $* --db build/$*/final.odb \
 	  --cfg flow/$*.cfg.tcl --plain build/$*/1_synth.plain.txt --stage final
 
+# No timing path from an input port to an output port, on each level's placed
+# database. port-paths-case runs the check on a netlist with a feedthrough,
+# where it must fail.
+.PHONY: port-paths port-paths-case
+port-paths:
+	LEVEL=atu_port DESIGN=build/atu_port/5_stitch.odb \
+	  openroad -no_init -no_splash -exit scripts/port_paths.tcl
+	LEVEL=atu_top DESIGN=build/atu_top/5_stitch.odb PARTITION_VIEWS=build/atu_top/views \
+	  openroad -no_init -no_splash -exit scripts/port_paths.tcl
+
+port-paths-case:
+	! LEVEL=atu_port DESIGN=tests/cases/port_paths_bad.v TOP=port_paths_bad \
+	  SDC=tests/cases/port_paths_bad.sdc openroad -no_init -no_splash -exit scripts/port_paths.tcl
+
 # Every own check. Each one runs even after another has failed, and the target fails if any did.
-OWN_CHECKS := xcheck scan-sim check-floorplan-final flat-timing clock-targets cell-targets
+OWN_CHECKS := xcheck scan-sim check-floorplan-final flat-timing clock-targets cell-targets port-paths
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)

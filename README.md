@@ -62,7 +62,7 @@ its shift-mode ECO.
 | `make gds-atu_port`, `make gds-atu_top` | Each level through clock tree, routing, finish and GDS |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at both levels and every own check |
 | `make views` | The hand-off views under `build/handoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of the partition; GDS, netlist, SPEF and SDC of the top |
-| `make own-checks` | Flat timing, clock targets, cell targets, the four-state check and the scan shift simulation |
+| `make own-checks` | Flat timing, clock targets, cell targets, the port-to-port check, the four-state check and the scan shift simulation |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
 | `make model-counterexamples` | Each model with one fixed rule turned off, expected to fail |
 | `make xcheck` | Four-state reset check of `atu_top` in Icarus |
@@ -128,9 +128,11 @@ in `signoff/pending`. In short:
 - Flat timing, the top's IR drop and the clock targets across the hierarchy
   need a routed top. The scan shift passes through all eight chains of the
   top's stitched placement netlist with the routed partition's netlist.
-- Two checks named in the review table have not run: the static IR drop at
-  the top, and a placed-timing report showing that no path runs from an
-  input port to an output port at either level.
+- The static IR drop at the top, named in the review table, has not run.
+  The port-to-port check (`make port-paths`) traced every output of both
+  placed levels back to its startpoints and found no input port among them;
+  on a netlist with a buffered feedthrough (`make port-paths-case`) it
+  fails, as it must.
 - Surviving mutants, from the last runs of `signoff --only mutants`
   (top 27 of 30 and 17 of 20 in control, partition 27 of 30 and 18 of 20).
   At the top: an early release of one partition's core-side reset
