@@ -151,11 +151,11 @@ in this folder, named in the last column by title.
      - Top clock tree with partition trunks
    * - First route of the top
      - atu_top
-     - detailed route, first pass
+     - detailed route, nine passes
      - +10.2 (global route)
      - 0
      - -3.8 at FF (global route)
      - 0
-     - 20,529 after pass 1
+     - 248 after pass 9, stalled
      - -
      - First route of the top

@@ -36,16 +36,51 @@ The stage's detailed route stopped at once:
 The layers are already set when the stage opens its database, so the
 options were dropped. The stage was split into a global-route stage, which
 ends with ``7_grt.odb``, and a detailed-route stage, so that the global
-route did not have to run again. The detailed route then ran from the saved
-global route:
+route did not have to run again. Only the new detailed-route stage was run,
+on the ``7_grt.odb`` that the old stage had written. The new global-route
+stage checks antennas before it writes that database, and the old stage's
+check found no net, so its database is the same; ``make`` will still run
+the new stage again. The detailed route then ran from the saved global
+route:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 20529.     (first pass, 33 minutes)
 
-Its later passes had not finished when this record was written, so the top
-has no routed database, and no ECO, finish, GDS or sign-off run. The first
-pass left 1.7 times the partition's first-pass violations (12,049), on a
-die with a third of the partition's M2 usage. Where they lie has not been
-read; the hold-buffer groups at the partitions' link pins are the first
-place to look.
+Its later passes converged slowly and then stalled:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 20529.
+   [INFO DRT-0199]   Number of violations = 3930.
+   [INFO DRT-0199]   Number of violations = 2249.
+   [INFO DRT-0199]   Number of violations = 428.
+   [INFO DRT-0199]   Number of violations = 306.
+   [INFO DRT-0199]   Number of violations = 265.
+   [INFO DRT-0199]   Number of violations = 259.
+   [INFO DRT-0199]   Number of violations = 253.
+   [INFO DRT-0199]   Number of violations = 248.
+
+The report after the tenth pass lists 104 metal-spacing violations, 102
+shorts, 47 end-of-line keep-outs and 6 end-of-line spacings, 237 of them on
+M5, and every one lies between y = 144.4 and 144.7 um, at the south edge of
+a partition (144.72 um):
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:VSS net:net24451
+   	bbox = (623.5200, 144.6240) - (623.5440, 144.6610) on Layer M5
+   violation type: Metal Spacing
+   	srcs: inst:u_port6 net:net24451
+   	bbox = (623.4680, 144.6960) - (623.5550, 144.7200) on Layer M4
+
+The top's M5 straps run over the rows up to the partitions' boundary, and
+their ends stand about 0.1 um below the partitions' south pins (``miss_*``,
+``fill_*``, ``core_clk``), so the wires into those pins cannot clear them.
+The partitions' macro grid needs a keep-out along that edge, so that the
+core grid's M5 straps stop short of the pins. That changes the grid stage
+and so the whole top flow after it; it was not done in this run.
+
+The route was still running when this record was written, so the top has no
+routed database, and no ECO, finish, GDS or sign-off run.

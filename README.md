@@ -17,7 +17,8 @@ level before their completion returns. The block is built in ASAP7 at a
 are in place at both levels. The partition is routed and fails sign-off only
 on hold in the shift mode. The top has a clock tree that meets setup and
 hold after repair, and a global route without overflow; its detailed route
-has not finished, so it has no routed database, GDS or sign-off run. The
+stalls at the partitions' south pins, so it has no routed database, GDS or
+sign-off run. The
 RTL freeze is open; see the open items below.
 
 ## Targets and results
@@ -117,9 +118,12 @@ in `signoff/pending`. In short:
   the partition, which is built once. The hold-buffer share at the top has
   not been measured.
 - The top's global route ends with 0 overflow (M2 17.7%), setup +10.2 ps and
-  hold -3.8 ps at FF after repair. Its detailed route had 20,529 violations after
-  the first pass and had not finished; no ECO, finish, GDS or sign-off run
-  of the top exists.
+  hold -3.8 ps at FF after repair. Its detailed route went from 20,529
+  violations to 248 in nine passes and then stalled, every one at the
+  partitions' south pins, where the ends of the top's M5 straps stand 0.1 um
+  from them (First route of the top). The partitions' macro grid needs a
+  keep-out along that edge, which reruns the top from its grid stage. No
+  ECO, finish, GDS or sign-off run of the top exists.
 - The top's `core_clk` insertion (631.9 ps at SS) misses 350 ps, because
   its trees are delayed to meet the partitions' registers, and its spread
   (123.4 ps) misses 80 ps. SRAM clock advance ranges from -41.6 to +31.5 ps
