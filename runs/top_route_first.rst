@@ -24,6 +24,12 @@ On global-route wires the top first read -102.6 ps of setup (TNS
 hold at -3.8 ps at FF, from ``dma_in_data[50]`` into the pass-through's
 east stage, after 21 more hold buffers.
 
+The global-route database holds 20,898 hold buffers (1,523.5 um2, 20.97%
+of the cell area against the 10% budget). Following each one's output
+through buffers to its first other load, 16,128 end at a partition's
+link input (7,824 at ``req_va``, 3,944 at ``req_len``, 3,880 at
+``req_key``), 4,763 at a top cell and 7 at ``scan_en``.
+
 Detailed route
 --------------
 

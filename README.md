@@ -41,7 +41,7 @@ its shift-mode ECO.
 | Setup at SS, placed top | met | core_clk +11.9 ps, fabric_clk +61.3 ps (ideal clocks) | Second top floorplan and clock tree |
 | Setup, routed partition | met | +18.9 ps, worst over modes and corners | `signoff run` on the routed 32-entry partition |
 | Hold, routed partition | met in both modes | func met; shift -32.6 ps at SS (192 endpoints), -36.0 ps at TT | Routed 32-entry partition, Shift-mode ECO of the 32-entry partition |
-| Hold buffers | 8% partition, 10% top | 2.42% partition (routed); top not measured on its second floorplan | Routed 32-entry partition |
+| Hold buffers | 8% partition, 10% top | 2.42% partition (routed); top 20.97% at global route (20,898 buffers, 16,128 of them on port-link inputs), counted in the database, not by the own report | Routed 32-entry partition, First route of the top |
 | SLVT | at most 25% a level | 0.9% partition | Routed 32-entry partition |
 | Partition utilization | 58% | 60.0% routed | Routed 32-entry partition |
 | Partition outline | about 2:1 | 65 x 130 um | Partition size against the micro-TLB depth |
@@ -115,8 +115,9 @@ in `signoff/pending`. In short:
   on `pclk0` to `pclk7`, so each link input's budget counts from the clock's
   edge, while the partition's view asks for 231 ps of hold at SS. Padding the
   partition's link inputs against its clock pin would move that delay into
-  the partition, which is built once. The hold-buffer share at the top has
-  not been measured.
+  the partition, which is built once. At global route the top's hold
+  buffers take 20.97% of its cell area against 10%, and 16,128 of the
+  20,898 feed port-link inputs.
 - The top's global route ends with 0 overflow (M2 17.7%), setup +10.2 ps and
   hold -3.8 ps at FF after repair. Its detailed route went from 20,529
   violations to 248 in nine passes and then stalled, every one at the
