@@ -151,11 +151,11 @@ in this folder, named in the last column by title.
      - Top clock tree with partition trunks
    * - First route of the top
      - atu_top
-     - detailed route, nine passes
+     - detailed route, 18 passes
      - +10.2 (global route)
      - 0
      - -3.8 at FF (global route)
      - 0
-     - 248 after pass 9, stalled
+     - 245 to 346 after passes 9 to 18, stopped
      - -
      - First route of the top

@@ -66,6 +66,9 @@ Its later passes converged slowly and then stalled:
    [INFO DRT-0199]   Number of violations = 259.
    [INFO DRT-0199]   Number of violations = 253.
    [INFO DRT-0199]   Number of violations = 248.
+   ...
+   [INFO DRT-0199]   Number of violations = 245.     (pass 17)
+   [INFO DRT-0199]   Number of violations = 346.     (pass 18)
 
 The report after the tenth pass lists 104 metal-spacing violations, 102
 shorts, 47 end-of-line keep-outs and 6 end-of-line spacings, 237 of them on
@@ -88,5 +91,5 @@ The partitions' macro grid needs a keep-out along that edge, so that the
 core grid's M5 straps stop short of the pins. That changes the grid stage
 and so the whole top flow after it; it was not done in this run.
 
-The route was still running when this record was written, so the top has no
-routed database, and no ECO, finish, GDS or sign-off run.
+The route was stopped after its eighteenth pass, so the top has no routed
+database, and no ECO, finish, GDS or sign-off run.
