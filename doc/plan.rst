@@ -940,6 +940,14 @@ registers. The top's insertion is then well above 350 ps. That is the
 price of skew within 100 ps across the hierarchy, and the insertion target
 is listed as missed.
 
+The top times each partition through its timing views, one per corner,
+written from the partition's routed database with ``scan_mode`` and
+``scan_en`` free. Each view therefore has arcs on ``pclk``, ``core_clk`` and
+``scan_clk``. In shift mode the top creates no port clock, because no
+register runs on one, and it times the port links against ``scan_clk``. In
+functional mode it holds the partitions' ``scan_in`` pins at 0, as each
+partition holds its own ``scan_in`` ports.
+
 .. list-table::
    :header-rows: 1
 
@@ -1078,6 +1086,12 @@ both modes. The main sources of hold buffers and their mitigations are:
      - SRAM clock pins tapped 30 to 40 ps early from the register tree
    * - 544 pass-through inputs with a 30 ps minimum input delay
      - First register stage about 100 um in from the west edge
+   * - Port-link inputs, whose budget counts from the ``pclk`` edge at the
+       top pin while the partition's link registers are clocked about 230 ps
+       later at SS
+     - The kit's hold buffers (``HB1xp67`` to ``HB4xp67``) allowed in hold
+       repair, which give the same delay as ``BUFx2`` cells in about a
+       third less area at FF
 
 RTL freeze
 ----------

@@ -159,3 +159,33 @@ in this folder, named in the last column by title.
      - 245 to 346 after passes 9 to 18, stopped
      - -
      - First route of the top
+   * - First route of the top, straps cut back
+     - atu_top
+     - detailed route, 7 passes
+     - -
+     - -
+     - -
+     - 0
+     - 0 router, 0 antenna
+     - -
+     - First route of the top
+   * - First ECO of the top
+     - atu_top
+     - ECO, shift mode at SS (stopped in its route)
+     - -5,467.8 (shift, scan_out from pclk7)
+     - -37,871
+     - +16.2 (shift, SS)
+     - -
+     - -
+     - -
+     - First ECO of the routed top
+   * - First finish and sign-off of the top
+     - atu_top
+     - finish, GDS, sign-off (partial)
+     - -12.1
+     - -37.5
+     - -6.5 (FF)
+     - -
+     - 0 router; decks not finished
+     - -
+     - First finish, GDS and sign-off of the top

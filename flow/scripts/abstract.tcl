@@ -21,10 +21,15 @@ foreach macro $macros {
 read_db $::env(PARTITION_DB)
 set block [ord::get_db_block]
 
-# Read the functional constraints without the input drivers. write_timing_model
-# counts a driving cell into every arc, which makes the top's hold look better
-# than flat timing by the driver's delay.
-set ::env(SIGNOFF_MODE) func
+# Read the flow's constraints, in which scan_mode and scan_en are free, so
+# that the view has arcs on the functional clocks and on scan_clk alike: the
+# top's functional mode then finds the pclk and core_clk arcs and its shift
+# mode the scan_clk arcs of the scan and link pins. A view written in the
+# functional mode alone carried no scan_clk arc, and the top's shift mode then
+# timed the partitions' scan_out pins from pclk. The input drivers are left
+# out: write_timing_model counts a driving cell into every arc, which makes
+# the top's hold look better than flat timing by the driver's delay.
+set ::env(SIGNOFF_MODE) flow
 set sdc_in [open $::env(FLOW_SDC)]
 set view_sdc $views/${top_module}_$corner.sdc
 set sdc_out [open $view_sdc w]

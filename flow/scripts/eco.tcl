@@ -182,18 +182,33 @@ foreach inst [$block getInsts] {
 set repair_dont_use [lsearch -all -inline -not -exact $dont_use_cells SDF*]
 lappend repair_dont_use *_ASAP7_75t_R
 set_dont_use $repair_dont_use
+# Hold repair may use the kit's hold buffers, which the platform's *xp*
+# pattern bars: at FF, HB4xp67 gives 31.6 ps for 0.102 um2 of area against
+# 14.1 ps for 0.073 um2 from BUFx2 (LVT, from the kit's Liberty tables at a
+# small load), so the same hold delay costs about a third less area.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 repair_timing -setup -setup_margin 0
 
 # Place the new cells. Every cell that was there is locked, so only new and
-# resized cells move.
+# resized cells move. Each new cell keeps a site free on either side: placed
+# against a scan flop, a new buffer left the flop's SE pin without an access
+# point (DRT-1231), which stopped detailed routing in each earlier attempt.
 set locked {}
+set added {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend added [$inst getName]
   }
+}
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
 legalize
 foreach inst $locked {

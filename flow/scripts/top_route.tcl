@@ -15,6 +15,9 @@ set_propagated_clock [all_clocks]
 set repair_dont_use [lsearch -all -inline -not -exact $dont_use_cells SDF*]
 lappend repair_dont_use *_ASAP7_75t_R
 set_dont_use $repair_dont_use
+# Hold repair may use the kit's hold buffers (see eco.tcl): most of the top's
+# hold delay pads the port-link inputs, about 230 ps each at SS.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 if {![info exists hold_margin]} {
   set hold_margin 10
 }

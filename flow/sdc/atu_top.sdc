@@ -24,13 +24,17 @@ if {$mode ne "shift"} {
   set_clock_uncertainty -hold 8.0 [get_clocks fabric_clk]
 }
 
-# pclk0 to pclk7: port links. They run from the port MACs in every mode, and
-# each goes straight to its partition, whose own mux picks scan_clk in shift.
+# pclk0 to pclk7: port links. Each goes straight to its partition, whose own
+# mux picks scan_clk in shift, so no register of the block runs on a port
+# clock in that mode and the shift mode creates none: the partitions' views
+# carry arcs on pclk too, and a port clock there launched every scan_out.
 set pclk_period 1280.0
-foreach k $ports_k {
-  create_clock -name pclk$k -period $pclk_period [get_ports pclk$k]
-  set_clock_uncertainty -setup [expr {0.03 * $pclk_period}] [get_clocks pclk$k]
-  set_clock_uncertainty -hold 8.0 [get_clocks pclk$k]
+if {$mode ne "shift"} {
+  foreach k $ports_k {
+    create_clock -name pclk$k -period $pclk_period [get_ports pclk$k]
+    set_clock_uncertainty -setup [expr {0.03 * $pclk_period}] [get_clocks pclk$k]
+    set_clock_uncertainty -hold 8.0 [get_clocks pclk$k]
+  }
 }
 
 # scan_clk: shift only
@@ -76,14 +80,21 @@ set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# Port links on pclk0 to pclk7
+# Port links on pclk0 to pclk7, and on scan_clk with the core side's budget
+# while shifting
 foreach k $ports_k {
-  set clock [at_mean_arrival pclk$k]
   set inputs [get_ports port${k}_* -filter "direction == input"]
   set outputs [get_ports port${k}_* -filter "direction == output"]
-  set_input_delay {*}$clock -max 576.0 $inputs
+  if {$mode eq "shift"} {
+    set clock [at_mean_arrival scan_clk]
+    set budget 500.0
+  } else {
+    set clock [at_mean_arrival pclk$k]
+    set budget 576.0
+  }
+  set_input_delay {*}$clock -max $budget $inputs
   set_input_delay {*}$clock -min 30.0 $inputs
-  set_output_delay {*}$clock -max 576.0 $outputs
+  set_output_delay {*}$clock -max $budget $outputs
   set_output_delay {*}$clock -min 0.0 $outputs
 }
 
@@ -115,8 +126,12 @@ if {$mode ne "func"} {
   set_output_delay {*}$scan_clock -clock_fall -min 0.0 [get_ports scan_out*]
 } else {
   # scan_en = 0 deselects every scan input, so scan_in is held at 0 to keep
-  # its paths out of the functional mode.
+  # its paths out of the functional mode. The partitions' scan_in pins are
+  # held at 0 as well, as each partition's own functional mode holds its
+  # scan_in ports: their views carry scan_in arcs on pclk, which only a
+  # capture with scan_en at 1 would use.
   set_case_analysis 0 [get_ports scan_in*]
+  set_case_analysis 0 [get_pins u_port*/scan_in*]
   # The lockup latches still follow their flops on the functional clocks, but
   # nothing samples scan_out in this mode, so it only gets a bound.
   # Before stitching scan_out is tied low and has no path to bound.
@@ -129,6 +144,16 @@ if {$mode eq "flow"} {
   set_input_delay {*}$scan_clock -min 30.0 [get_ports scan_en]
   # scan_mode only steers the clock muxes and is static in every mode.
   set_false_path -from [get_ports scan_mode]
+  # With scan_en free, the partitions' views also time each scan hop into a
+  # partition's scan_in pins on the functional clocks: from a top lockup
+  # latch on core_clk or fabric_clk, or from the previous partition's pclk.
+  # Silicon shifts on scan_clk alone, which the functional clocks never
+  # meet, and the functional mode holds the pins at 0, so the crossings
+  # that they make, each between two different clocks (a partition's scan_in
+  # arcs are on pclk only), are not timed.
+  set scan_hops [get_pins u_port*/scan_in*]
+  set_false_path -from [get_clocks {fabric_clk pclk*}] -through $scan_hops
+  set_false_path -from [get_clocks core_clk] -to [get_clocks pclk*] -through $scan_hops
 }
 
 # Resets: asynchronous assertion, bounded to the top's share of their domain's cycle
