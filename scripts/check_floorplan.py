@@ -3,6 +3,7 @@
 import argparse
 import fnmatch
 import os
+import re
 import sys
 
 import odb
@@ -38,6 +39,7 @@ SCAN_CELL = "SDFH"
 PASS_CELLS = ("BUF", "HB", "INV")
 LOCKUP_CELLS = ("DLL",)
 CHAINS = 8
+PORTS = 8
 
 
 class Report:
@@ -56,15 +58,13 @@ def layer_index(name):
 
 def read_settings(design, path):
     design.evalTclString(f"source {{{path}}}")
-    names = ["top_module", "die_width", "die_height", "core_margin", "signal_layers",
-             "pin_layers", "pin_groups", "supply_pin_layer", "power_straps", "scan_enable_port"]
+    # A level leaves out the settings it does not use, and those read as empty.
+    names = ["top_module", "signal_layers", "pin_layers", "supply_pin_layer", "scan_enable_port",
+             "pin_groups", "pin_centres", "partition_master", "link_groups", "edge_groups",
+             "macros", "macro_halo", "sram_halo"]
     settings = {}
     for name in names:
-        settings[name] = design.evalTclString(f"set {name}")
-    settings["pin_centres"] = design.evalTclString(
-        "expr {[info exists pin_centres] ? $pin_centres : {}}")
-    settings["macro_halo"] = design.evalTclString(
-        "expr {[info exists macro_halo] ? $macro_halo : {}}")
+        settings[name] = design.evalTclString(f"if {{[info exists {name}]}} {{set {name}}}")
     return settings
 
 
@@ -210,37 +210,167 @@ def check_pins(report, design, block, settings):
                  f"{len(ports)} ports, in no group: {unclaimed[:4]}, in two: {twice[:4]}")
 
 
+def dictionary_key(name):
+    # Order names as Tcl's lsort -dictionary does, numbers by value.
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def pin_place(bterm):
+    # The edge that the pin's shape touches, its centre along that edge and its layer.
+    die = bterm.getBlock().getDieArea()
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if not boxes:
+        return None, None, None
+    box = boxes[0]
+    layer = box.getTechLayer().getName() if box.getTechLayer() else None
+    if box.yMax() == die.yMax():
+        return "top", (box.xMin() + box.xMax()) / 2, layer
+    if box.yMin() == die.yMin():
+        return "bottom", (box.xMin() + box.xMax()) / 2, layer
+    if box.xMin() == die.xMin():
+        return "left", (box.yMin() + box.yMax()) / 2, layer
+    if box.xMax() == die.xMax():
+        return "right", (box.yMin() + box.yMax()) / 2, layer
+    return None, None, layer
+
+
+def share_stretch(design, ports, start, end, groups):
+    # Split a stretch between its groups by pin count, west to east or south to north,
+    # as the floorplan does.
+    members = []
+    for group in groups:
+        patterns = tcl_list(design, group)
+        members.append([name for name in ports if any(fnmatch.fnmatchcase(name, p) for p in patterns)])
+    total = sum(len(names) for names in members)
+    shares = []
+    for group, names in zip(groups, members):
+        stop = start + (end - start) * len(names) / total if total else end
+        shares.append((group, names, start, stop))
+        start = stop
+    return shares
+
+
+def check_top_pins(report, design, block, settings):
+    die = block.getDieArea()
+    units = block.getDbUnitsPerMicron()
+    pin_layers = dict(zip(*[iter(tcl_list(design, settings["pin_layers"]))] * 2))
+    edge_layers = {"top": pin_layers["vertical"], "bottom": pin_layers["vertical"],
+                   "left": pin_layers["horizontal"], "right": pin_layers["horizontal"]}
+    ports = {bterm.getName(): bterm for bterm in block.getBTerms()
+             if bterm.getSigType() not in ("POWER", "GROUND")}
+
+    # Find the stretch above each partition, partition k the k-th by name
+    stretches = []
+    master = settings["partition_master"]
+    partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == master),
+                        key=lambda inst: dictionary_key(inst.getName()))
+    report.check("partitions", len(partitions) == PORTS,
+                 f"{len(partitions)} instances of {master or 'no partition'} for the port links")
+    for index, inst in enumerate(partitions):
+        box = inst.getBBox()
+        groups = tcl_list(design, settings["link_groups"].replace("<k>", str(index)))
+        stretches.append(("top", f"above {inst.getName()}", box.xMin(), box.xMax(), groups))
+
+    # Read the stretches of the other edges
+    edge_groups = tcl_list(design, settings["edge_groups"])
+    for edge, members in zip(edge_groups[0::2], edge_groups[1::2]):
+        start, length = (die.xMin(), die.dx()) if edge in ("top", "bottom") else (die.yMin(), die.dy())
+        fields = tcl_list(design, members)
+        for fractions, groups in zip(fields[0::2], fields[1::2]):
+            low, high = (float(value) for value in tcl_list(design, fractions))
+            stretches.append((edge, f"at {100 * low:g}% to {100 * high:g}%", start + low * length,
+                              start + high * length, tcl_list(design, groups)))
+
+    # Check each group within its share
+    claimed = {}
+    for edge, where, start, end, groups in stretches:
+        for group, names, low, high in share_stretch(design, ports, start, end, groups):
+            if not names:
+                report.check(f"pins {group}", False, f"no port matches on the {edge} edge")
+                continue
+            off_edge, outside, off_layer = [], [], []
+            for name in names:
+                claimed.setdefault(name, []).append(edge)
+                side, along, layer = pin_place(ports[name])
+                if side != edge:
+                    off_edge.append(name)
+                elif not low <= along <= high:
+                    outside.append(name)
+                if layer != edge_layers[edge]:
+                    off_layer.append(name)
+            faults = ""
+            if off_edge:
+                faults += f", off that edge: {off_edge[:4]}"
+            if outside:
+                faults += f", outside their share: {outside[:4]}"
+            if off_layer:
+                faults += f", not on {edge_layers[edge]}: {off_layer[:4]}"
+            report.check(f"pins {group}", not faults,
+                         f"{len(names)} ports on the {edge} edge {where}, share "
+                         f"{low / units:.2f} to {high / units:.2f} um on {edge_layers[edge]}{faults}")
+
+    # Refuse ports in no group or in two
+    unclaimed = sorted(set(ports) - set(claimed))
+    twice = sorted(name for name, edges in claimed.items() if len(edges) > 1)
+    report.check("pin groups", not unclaimed and not twice,
+                 f"{len(ports)} ports, in no group: {unclaimed[:4]}, in two: {twice[:4]}")
+
+
 def check_macros(report, design, block, settings, target):
-    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    masters = set(tcl_list(design, settings["macros"]))
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getName() in masters]
     report.check("macro count", len(macros) == target["macros"],
                  f"{len(macros)} macros (plan: {target['macros']})")
     if not macros:
         return
     units = block.getDbUnitsPerMicron()
-    halo_setting = settings["macro_halo"]
+    halo_setting = settings["macro_halo"] or settings["sram_halo"]
     halo_um = float(halo_setting) if halo_setting else 0.0
+    margin = int(round(halo_um * units))
     unfixed = [inst.getName() for inst in macros if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
     report.check("macros fixed", not unfixed, f"not fixed: {unfixed[:4]}")
-    thin = []
+
+    # Grow each macro by the halo
+    zones = []
     for inst in macros:
+        box = inst.getBBox()
+        zones.append((inst, box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+
+    # Check halos. The top has none on its macros and cuts the rows around them instead,
+    # so a macro without a halo passes when no row enters its zone.
+    rows = [row.getBBox() for row in block.getRows()]
+    thin = []
+    for inst, left, bottom, right, top in zones:
         halo = inst.getHalo()
-        if halo is None or min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) < halo_um * units:
+        if halo is not None and min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) >= margin:
+            continue
+        if any(row.xMax() > left and row.xMin() < right and row.yMax() > bottom and row.yMin() < top
+               for row in rows):
             thin.append(inst.getName())
     report.check("macro halos", halo_um > 0 and not thin,
-                 f"halo setting {halo_um} um, missing or thinner: {thin[:4]}")
+                 f"halo setting {halo_um} um, as halos or cut rows, missing or thinner: {thin[:4]}")
+
+    # Look for cells in the zones. The top holds millions of fill cells, so the design is
+    # read once and a cell outside all the zones is passed over first.
+    west = min(zone[1] for zone in zones)
+    south = min(zone[2] for zone in zones)
+    east = max(zone[3] for zone in zones)
+    north = max(zone[4] for zone in zones)
     intruders = []
-    for inst in macros:
-        box = inst.getBBox().getBox()
-        margin = int(halo_um * units)
-        for other in block.getInsts():
-            if other.getMaster().isBlock() or not other.isPlaced():
-                continue
-            cell = other.getBBox().getBox()
-            if (cell.xMax() > box.xMin() - margin and cell.xMin() < box.xMax() + margin
-                    and cell.yMax() > box.yMin() - margin and cell.yMin() < box.yMax() + margin):
-                intruders.append(other.getName())
+    for other in block.getInsts():
+        cell = other.getBBox()
+        if cell.xMax() <= west or cell.xMin() >= east or cell.yMax() <= south or cell.yMin() >= north:
+            continue
+        if other.getMaster().isBlock() or not other.isPlaced():
+            continue
+        for inst, left, bottom, right, top in zones:
+            if cell.xMax() > left and cell.xMin() < right and cell.yMax() > bottom and cell.yMin() < top:
+                intruders.append(f"{other.getName()} by {inst.getName()}")
                 break
-    report.check("macro keep-outs", not intruders, f"cells inside a halo near: {intruders[:4]}")
+    report.check("macro keep-outs", not intruders,
+                 f"{len(intruders)} cells inside a halo: {intruders[:4]}")
+
+    # Check facing pairs
     orientations = {inst.getName(): inst.getOrient() for inst in macros}
     odd = {name: orient for name, orient in orientations.items() if orient not in target["macro_orientations"]}
     flipped = sum(1 for orient in orientations.values() if orient == "MY")
@@ -448,7 +578,10 @@ def main():
                  f"database holds {block.getName()}, settings name {settings['top_module']}")
     check_outline(report, block, target, args.stage)
     check_layers(report, design, block, settings, target)
-    check_pins(report, design, block, settings)
+    if settings["pin_groups"]:
+        check_pins(report, design, block, settings)
+    else:
+        check_top_pins(report, design, block, settings)
     check_macros(report, design, block, settings, target)
     check_supplies(report, block)
     check_scan(report, block, settings, args.plain)
