@@ -5,9 +5,24 @@ set ::clock_tree_built 1
 open_stage 6_cts.odb
 set_propagated_clock [all_clocks]
 
+# Add the shift mode's hold budgets to the flow's. The shift mode times the
+# core-side and link ports against scan_clk, from the mean arrival of every
+# register, and with the flow's budgets alone 276 inputs missed hold in that
+# mode by up to 41 ps after routing, too many for an ECO to route.
+set shift_clock [at_mean_arrival scan_clk]
+set budget_ports {req_* rsp_* miss_* fill_* inv_ack}
+set shift_inputs [get_ports -quiet -filter "direction == input" $budget_ports]
+set shift_outputs [get_ports -quiet -filter "direction == output" $budget_ports]
+if {[llength $shift_inputs]} {
+  set_input_delay {*}$shift_clock -add_delay -min 30.0 $shift_inputs
+  set_output_delay {*}$shift_clock -add_delay -min 0.0 $shift_outputs
+}
+
 set repair_dont_use [lsearch -all -inline -not -exact $dont_use_cells SDF*]
 lappend repair_dont_use *_ASAP7_75t_R
 set_dont_use $repair_dont_use
+# Hold repair may use the kit's hold buffers (see eco.tcl)
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 if {![info exists hold_margin]} {
   set hold_margin 10
 }
