@@ -103,3 +103,34 @@ wires of one cell at a time costs a whole route per pin; the next attempt
 should strip every SE net's wires near the new buffers at once, or repair
 shift-mode hold before routing as the previous section proposes. The
 partition's databases and views are unchanged.
+
+Third attempt, with the kit's hold buffers
+------------------------------------------
+
+Hold repair was then allowed the kit's hold buffers (``HB1xp67`` to
+``HB4xp67``), and each new ECO cell was given a free site on either side
+during legalisation, in case a buffer placed against a scan flop had taken
+the SE pin's access. On the same routed database the repair needed far
+fewer cells:
+
+.. code-block:: text
+
+   eco: shift mode at the slow corner, worst setup slack 331.6 ps, hold slack -41.1 ps
+   [INFO RSZ-0046] Found 276 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 183 hold buffers.
+   eco: shift mode at the slow corner, 224 cells changed, 448 nets to route again
+
+Detailed routing stopped in its first pass on the same pin as the first
+attempt, ``u_key_cache.entry_length[3][0]$_DFF_P_/SE``, so the padding did
+not touch the cause. The run was stopped during its retry.
+
+Repair before routing
+---------------------
+
+The route stage now adds the shift mode's hold budgets (minimum input and
+output delays on ``scan_clk`` from the mean arrival of every register) to
+the flow's budgets on the core-side and link ports, so that hold repair on
+global-route wires covers these inputs and detailed routing takes the
+buffers with the rest. On the clock-tree database the added budgets read
+-41.5 ps on ``fill_write_data[42]``, the endpoint that sign-off had found.
+The partition is routed again from its clock-tree database.

@@ -9,6 +9,9 @@ set spef $results/9_eco.spef
 # Run each step in a session of its own. Extraction drops the router's patches
 # from the database that it runs on, so a session that extracts never writes
 # the database, and each mode is judged with its own sign-off constraints.
+# Repairs leave their nets unrouted, with fresh guides, and one route at the
+# end takes them all: on the top a single pass of detailed routing over the
+# whole block takes about half an hour, whatever the number of nets.
 proc eco_step {step {mode ""} {corner ""} {strip_pins ""}} {
   puts "eco: $step $mode $corner"
   set log $::results/reports/eco_${step}_$mode[expr {$corner eq "" ? "" : "_$corner"}].log
@@ -43,6 +46,7 @@ if {![info exists ::env(ECO_STEP)]} {
   # than sign-off's: in the partition's shift mode the two lie up to 100 ps
   # apart, on the pclk and core_clk trees.
   set extracted ""
+  set repaired 0
   foreach mode $eco_modes {
     foreach corner {slow fast} {
       set state [expr {[file exists $database] ? [file mtime $database] : ""}]
@@ -54,25 +58,79 @@ if {![info exists ::env(ECO_STEP)]} {
         set extracted $state
       }
 
-      # Repeat a repair whose routing stops on a pin without an access point,
-      # with the wires of that pin's cell stripped too. The repair itself is
-      # the same each time, since the thread count is fixed.
-      set strip_pins {}
-      for {set attempt 1} {1} {incr attempt} {
-        lassign [eco_step repair $mode $corner $strip_pins] failed message log
-        if {!$failed} {
-          break
-        }
-        set new_pins [lmap pin [pins_without_access $log] { expr {$pin in $strip_pins ? [continue] : $pin} }]
-        if {![llength $new_pins] || $attempt >= 4} {
-          error "eco: $mode repair at the $corner corner failed: $message"
-        }
-        puts "eco: $mode repair stopped on pins without access: $new_pins; stripping their cells' wires too"
-        lappend strip_pins {*}$new_pins
+      lassign [eco_step repair $mode $corner] failed message
+      if {$failed} {
+        error "eco: $mode repair at the $corner corner failed: $message"
+      }
+      if {[file mtime $database] ne $state} {
+        set repaired 1
       }
     }
   }
+
+  # Route the repaired nets. Repeat a route that stops on a pin without an
+  # access point, with the wires of that pin's cell stripped too.
+  if {$repaired} {
+    set strip_pins {}
+    for {set attempt 1} {1} {incr attempt} {
+      lassign [eco_step route "" "" $strip_pins] failed message log
+      if {!$failed} {
+        break
+      }
+      set new_pins [lmap pin [pins_without_access $log] { expr {$pin in $strip_pins ? [continue] : $pin} }]
+      if {![llength $new_pins] || $attempt >= 4} {
+        error "eco: route failed: $message"
+      }
+      puts "eco: route stopped on pins without access: $new_pins; stripping their cells' wires too"
+      lappend strip_pins {*}$new_pins
+    }
+  } else {
+    puts "eco: no repair, the routed database stands"
+  }
   file delete $spef
+  exit
+}
+
+# Route the repaired nets on their new guides
+if {$::env(ECO_STEP) eq "route"} {
+  source [file dirname [info script]]/platform.tcl
+  source $::env(FLOW_CFG)
+  read_db $results/9_eco.odb
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set block [ord::get_db_block]
+
+  # Strip the wires around pins that routing found without access last time
+  set stripped 0
+  foreach pin [split [string trim $::env(ECO_STRIP_PINS)] " "] {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
+      }
+    }
+  }
+  puts "eco: routing the repaired nets, $stripped more stripped around pins without access"
+
+  if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+  }
+  detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "nets are left unrouted after the ECO"
+  }
+  set antenna_violations [check_antennas -report_file $results/reports/eco_antennas.txt]
+  puts "eco: $antenna_violations nets break an antenna rule after routing"
+  write_db $database
   exit
 }
 
@@ -192,23 +250,13 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 repair_timing -setup -setup_margin 0
 
 # Place the new cells. Every cell that was there is locked, so only new and
-# resized cells move. Each new cell keeps a site free on either side: placed
-# against a scan flop, a new buffer left the flop's SE pin without an access
-# point (DRT-1231), which stopped detailed routing in each earlier attempt.
+# resized cells move.
 set locked {}
-set added {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend added [$inst getName]
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-}
-if {[llength $added]} {
-  set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
 legalize
 foreach inst $locked {
@@ -235,24 +283,6 @@ foreach inst $changed {
     }
   }
 }
-# Strip the wires around pins that routing found without access last time
-foreach pin [split [string trim $::env(ECO_STRIP_PINS)] " "] {
-  set split [string last / $pin]
-  set inst_name [string range $pin 0 [expr {$split - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance for pin $pin"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -262,15 +292,6 @@ dict for {name net} $touched {
 puts "eco: $mode mode at the $corner corner, [llength $changed] cells changed, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_${mode}_$corner.rpt
 global_connect
-
-# Route the touched nets
-if {[info exists ::env(ROUTE_THREADS)]} {
-  set_thread_count $::env(ROUTE_THREADS)
-}
-detailed_route -output_drc $reports/eco_drc_${mode}_$corner.rpt -verbose 1
-if {![design_is_routed]} {
-  error "nets are left unrouted after the $mode ECO at the $corner corner"
-}
 report_design_area
 
 write_db $database
