@@ -946,7 +946,10 @@ written from the partition's routed database with ``scan_mode`` and
 ``scan_clk``. In shift mode the top creates no port clock, because no
 register runs on one, and it times the port links against ``scan_clk``. In
 functional mode it holds the partitions' ``scan_in`` pins at 0, as each
-partition holds its own ``scan_in`` ports.
+partition holds its own ``scan_in`` ports. Sign-off also reads a second set
+of constraints that holds the clock a mode leaves idle at 0 (``scan_clk``
+in functional mode, the port clocks in shift), because the views' arcs on
+those pins would otherwise count as registers without a clock.
 
 .. list-table::
    :header-rows: 1

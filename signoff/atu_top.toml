@@ -17,11 +17,11 @@ gds = "build/atu_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/atu_top.sdc"]
+sdc = ["flow/sdc/atu_top.sdc", "flow/sdc/atu_top_modes.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/atu_top.sdc"]
+sdc = ["flow/sdc/atu_top.sdc", "flow/sdc/atu_top_modes.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
