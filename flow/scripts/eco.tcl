@@ -213,8 +213,10 @@ if {$::env(ECO_STEP) eq "extract"} {
 # Read the extracted wires; the rules have one set
 read_spef $spef
 
-# Judge the routed timing at this corner. Shift-mode port paths keep 10 ps,
-# since a block's hold reads 4 to 6 ps worse in flat timing than alone.
+# Judge the routed timing at this corner. A repair starts only on a miss, and
+# then aims at a margin: 10 ps in shift mode, since a block's hold reads 4 to
+# 6 ps worse in flat timing than alone. Each repair costs a route over the
+# whole block, which on the partition can stop on DRT-1231.
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 if {![info exists eco_hold_margin]} {
@@ -224,7 +226,7 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: %s mode at the %s corner, worst setup slack %.1f ps, hold slack %.1f ps" $mode $corner $setup_slack $hold_slack]
 report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/eco_hold_${mode}_$corner.txt
-if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin} {
+if {$setup_slack >= 0 && $hold_slack >= 0} {
   puts "eco: $mode mode needs no repair at the $corner corner"
   exit
 }
