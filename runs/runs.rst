@@ -189,3 +189,23 @@ in this folder, named in the last column by title.
      - 0 router; decks not finished
      - -
      - First finish, GDS and sign-off of the top
+   * - Partition route, shift hold before routing
+     - atu_port
+     - GDS, sign-off
+     - +18.4
+     - 0
+     - +1.0 (shift, SS); +5.9 (shift, FF)
+     - 0
+     - 0 router
+     - 4,837
+     - Partition route with shift-mode hold repaired before routing
+   * - Second pass of the top
+     - atu_top
+     - detailed route, 8 passes
+     - -104.2 before repair (global route)
+     - -11,559 before repair
+     - -8.1 after repair (global route)
+     - 0
+     - 0 router, 0 antenna
+     - -
+     - Second pass of the top: views with both clock sets
