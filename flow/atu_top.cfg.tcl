@@ -7,6 +7,10 @@ set macros {fakeram_256x128}
 set plain_flop_modules {atu_sync atu_reset_sync}
 set synth_period 1000
 set abc_load 3.898
+# Registers kept under their RTL names for the rtl check. Bit 0 of each cache
+# controller's held fill entry is only ever loaded with 1.
+set keep_flop_wires {{$paramod*atu_top_cache_ctrl/w:fill_entry_held}}
+set register_name_wires {atu_top_arbiter/w:reserve_slot}
 
 # floorplan: the die width follows the partition row, the height a third of it
 set partition_master atu_port

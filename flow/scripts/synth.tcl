@@ -36,8 +36,26 @@ foreach module $plain_flop_modules {
   setattr -set scan_exempt 1 =$module/t:\$*dff* =\$paramod\\$module\\*/t:\$*dff*
 }
 
+# Keep the registers that the rtl check must pair
+# A register that is loaded only with a constant and has no reset would fold
+# into that constant in opt_dff and leave its RTL register without a partner.
+# A start value of 0 keeps the flop and stays out of the netlist. A kept wire
+# names its flops ahead of an alias that sorts first.
+if {[info exists keep_flop_wires]} {
+  foreach wires $keep_flop_wires {
+    setattr -set init 1'b0 $wires
+  }
+}
+if {[info exists register_name_wires]} {
+  foreach wires $register_name_wires {
+    setattr -set keep 1 $wires
+  }
+}
+
 # Elaborate and optimize
-synth -flatten -noabc -top $top_module -extra-map +/choices/kogge-stone.v
+# FSM recoding is off and no flop moves into a memory read port, so that every
+# register keeps its RTL encoding and name for the rtl check.
+synth -flatten -noabc -nofsm -nordff -top $top_module -extra-map +/choices/kogge-stone.v
 chformal -remove
 opt -purge
 
