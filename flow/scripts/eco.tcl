@@ -171,31 +171,11 @@ set ::clock_tree_built 1
 if {$::env(ECO_STEP) eq "extract"} {
   open_stage 9_eco.odb
 } else {
-  # The shift mode holds scan_en at 1. OpenSTA then passes no rising edge
-  # through an ICG cell, whose SE pin scan_en drives, and leaves the 5,900
-  # registers behind the partition's clock gates untimed; sign-off times them.
-  # Hold the scan flops' SE pins (and the partitions' scan_en pins at the
-  # top) at 1 instead, so that this session times
-  # every register and picks the port budgets' reference register among all
-  # of them, as sign-off does.
-  rename ::set_case_analysis ::eco_set_case_analysis
-  proc ::set_case_analysis {value objects} {
-    if {$value eq "1" && [llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
-      set pins {}
-      foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[string match SDF* [$master getName]]} {
-          lappend pins [$inst getName]/SE
-        } elseif {[$master isBlock] && [$inst findITerm scan_en] ne "NULL"} {
-          lappend pins [$inst getName]/scan_en
-        }
-      }
-      puts "eco: scan_en held at 1 on [llength $pins] scan flop and partition pins, clear of the clock gates"
-      ::eco_set_case_analysis 1 [get_pins $pins]
-    } else {
-      ::eco_set_case_analysis $value $objects
-    }
-  }
+  # Hold scan_en at the scan flops' SE pins rather than at the port, so that
+  # the registers behind clock gates stay timed in shift mode. The names that
+  # odb gives escape a bus bit's brackets, so an earlier list of instance
+  # names here missed most flops with STA-0363.
+  source [file dirname [info script]]/shift_case.tcl
   read_sdc $::env(FLOW_SDC)
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
