@@ -133,10 +133,12 @@ if {$mode ne "func"} {
   set_case_analysis 0 [get_ports scan_in*]
   set_case_analysis 0 [get_pins u_port*/scan_in*]
   # The lockup latches still follow their flops on the functional clocks, but
-  # nothing samples scan_out in this mode, so it only gets a bound.
+  # nothing samples scan_out in this mode, so it only gets a bound. Each chain
+  # leaves from u_port7, whose own bound is a core_clk period from its latch,
+  # and crosses the die to the south edge, so the top's bound is two periods.
   # Before stitching scan_out is tied low and has no path to bound.
   if {[llength [get_cells -quiet *scan_lockup*]] > 0} {
-    set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -to [get_ports scan_out*]
   }
 }
 if {$mode eq "flow"} {
