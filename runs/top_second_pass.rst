@@ -103,3 +103,47 @@ back as before:
    [INFO DRT-0199]   Number of violations = 11.
    [INFO DRT-0199]   Number of violations = 0.
    route: 0 nets break an antenna rule after detailed routing
+
+ECO
+---
+
+The ECO stage read the routed top with the routed partition's new views,
+one mode and corner a session, each after a fresh extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Cells changed
+   * - shift, SS
+     - +397.4 ps
+     - -19.0 ps
+     - 24
+   * - shift, FF
+     - +415.4 ps
+     - -14.5 ps
+     - 351
+   * - functional, SS
+     - -686.0 ps (``scan_out[6]``)
+     - +23.5 ps
+     - 116
+   * - functional, FF
+     - +24.3 ps
+     - -16.6 ps
+     - 3
+
+The shift mode now meets setup by about 400 ps, where the first pass read
+-5,467.8 ps on ``scan_out``. The shift-mode sessions held ``scan_en`` only
+on the SE pins whose names ``get_pins`` found: odb escapes a bus bit's
+brackets, and most flops were missed with STA-0363, which leaves their
+functional D pins timed in shift. The ECO now takes the SE pins as the own
+hold report does; these figures are from the run before that change.
+
+The functional miss at SS is the top's bound on ``scan_out``, one
+``core_clk`` period from ``u_port7``'s ``pclk`` pin, of which the
+partition's view already takes 946 ps before the chain crosses the die.
+Nothing samples ``scan_out`` in that mode, and the bound is now two periods
+(for the next build). The repairs' 926 nets went to one detailed route at
+the end of the stage, which was still running when this record was written.

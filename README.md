@@ -14,24 +14,26 @@ level before their completion returns. The block is built in ASAP7 at a
 ![Routed top level](runs/pictures/top_route.png)
 
 **Status: not signed off.** The RTL, testbench, protocol models and the flow
-are in place at both levels. The partition is routed and fails sign-off only
-on hold in the shift mode. The top is routed with no violation and was
-finished and streamed to GDS without its ECO, which was stopped for time
-(First route of the top; First finish, GDS and sign-off of the top). Its
-first sign-off run was stopped by the kernel for memory after its function
-and logic checks, and a second run of the rest had passed only the grid
-check when this was written; the figures are in that record, and the scan shift passes through all eight chains of
-both final netlists. The partition's timing views carry only functional
-arcs, which breaks the top's shift mode (see the open items). The
-RTL is frozen at commit de7a270: a later RTL change needs a reason from a
-report, a review or a failing test (moated-ATU plan, section RTL freeze).
+are in place at both levels. The partition, routed again with its shift-mode
+hold repaired before detailed routing, gives SIGNOFF PASS in a full
+`signoff run` (Partition route with shift-mode hold repaired before
+routing); two of the project's own checks still miss on it (hold at TT in
+the shift mode, and `scan_clk` spread). The top was built again from its
+floorplan on partition views that carry the scan clock's arcs and is routed
+with no violation (Second pass of the top: views with both clock sets); its
+ECO was routing its repairs when this was written, so the top's final
+database, GDS and sign-off figures below still come from its first pass
+(First finish, GDS and sign-off of the top). The design is signed off only
+when both levels pass and every own check passes. The RTL is frozen at
+commit de7a270: a later RTL change needs a reason from a report, a review
+or a failing test (moated-ATU plan, section RTL freeze).
 
 ## Targets and results
 
 The last column names the run behind each figure: a record in `runs/`, by
 its title, or a run of `signoff` on the commit that holds this table, by its
-check. Partition figures come from the routed 32-entry partition before
-its shift-mode ECO.
+check. Partition figures come from the partition routed with shift-mode
+hold repaired before routing, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,11 +46,11 @@ its shift-mode ECO.
 | Cells at the top | about 18,000 | 39,736 placed, 12,163 of them buffers | Second top floorplan and clock tree |
 | Setup at SS, placed partition | met | pclk +97 ps, core_clk +175 ps | Partition size against the micro-TLB depth |
 | Setup at SS, placed top | met | core_clk +11.9 ps, fabric_clk +61.3 ps (ideal clocks) | Second top floorplan and clock tree |
-| Setup, routed partition | met | +18.9 ps, worst over modes and corners | `signoff run` on the routed 32-entry partition |
-| Hold, routed partition | met in both modes | func met; shift -32.6 ps at SS (192 endpoints), -36.0 ps at TT | Routed 32-entry partition, Shift-mode ECO of the 32-entry partition |
-| Hold buffers | 8% partition, 10% top | 2.42% partition (routed); top 20.97% (20,898 buffers, 16,128 of them on port-link inputs), final top without its ECO | Routed 32-entry partition; `make report-hold` in First finish, GDS and sign-off of the top |
-| SLVT | at most 25% a level | 0.9% partition, 1.3% top | Routed 32-entry partition; First finish, GDS and sign-off of the top |
-| Partition utilization | 58% | 60.0% routed | Routed 32-entry partition |
+| Setup, routed partition | met | +18.4 ps, worst over modes and corners | `signoff run` on the partition, `runs/signoff.csv` |
+| Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+5.9 ps worst); own report at TT: shift -19.4 ps on functional D pins that sign-off does not time while shifting | `signoff run` on the partition; `make report-hold` |
+| Hold buffers | 8% partition, 10% top | 2.93% partition (1,787 cells); top 724.7 um2 of HB4xp67 after global route of the second pass (20.97% on the first pass's final top) | `make report-hold`; Second pass of the top; First finish, GDS and sign-off of the top |
+| SLVT | at most 25% a level | 0.9% partition, 1.3% top (first pass) | `make report-hold`; First finish, GDS and sign-off of the top |
+| Partition utilization | 58% | 60% routed (4,837 um2 of cells) | Partition route with shift-mode hold repaired before routing |
 | Partition outline | about 2:1 | 65 x 130 um | Partition size against the micro-TLB depth |
 | Top outline | about 3:1 | 839.8 x 280.8 um | Second top floorplan and clock tree |
 | Channels between partitions | at most 12 um | 10 um | Second top floorplan and clock tree |
@@ -56,8 +58,8 @@ its shift-mode ECO.
 | Insertion within a level | 350 ps | at TT: partition pclk 242.9, core_clk 251.3, scan_clk 310.5 ps; top core_clk 541.8, fabric_clk 566.4, scan_clk 678.2 ps (the top's trees are delayed to meet the partitions) | `make clock-targets` in First finish, GDS and sign-off of the top |
 | Top pin to partition registers | 595 ps | at TT: core_clk 520.7, pclk 256.2, scan_clk 728.2 ps | `make clock-targets` in First finish, GDS and sign-off of the top |
 | Skew across the hierarchy | 100 ps | at TT: core_clk 122.3, fabric_clk 81.2, pclk 47.6, scan_clk 154.5 ps | `make clock-targets` in First finish, GDS and sign-off of the top |
-| Static IR drop | 3% a rail (1% partition, 2% top) | not run | |
-| DRC, LVS | clean | partition passes | `signoff run` on the routed 32-entry partition |
+| Static IR drop | 3% a rail (1% partition, 2% top) | partition passes its 1%; top not run | `signoff run` on the partition |
+| DRC, LVS | clean | partition passes | `signoff run` on the partition |
 
 ## Using the repository
 
@@ -103,65 +105,69 @@ The documents are in `doc/`, in reStructuredText.
 
 ## Open items
 
-The design is not signed off. No level has had a `signoff run` that gives
-SIGNOFF PASS. Each miss is listed with its figure
-in `signoff/pending`. In short:
+The design is not signed off. The partition gives SIGNOFF PASS; the top
+has not had a full `signoff run` on a finished second pass. Each miss is
+listed with its figure in `signoff/pending`. In short:
 
-- The routed partition fails sign-off only on hold in the shift mode
-  (-32.6 ps on 192 port inputs at SS). The flow's own sessions had held
-  `scan_en` at the port, so OpenSTA left every register behind a clock gate
-  untimed in that mode. With every register timed the ECO repairs the miss
-  with 473 hold buffers, but their detailed route did not finish in two
-  attempts, each stopped by DRT-1231 on a scan flop's SE pin (Shift-mode
-  ECO of the 32-entry partition). The next partition run should repair
-  shift-mode hold before routing and leave the router more room on M4 and
-  M5.
-- The top's clock tree meets setup and hold after repair, with 10,646 hold
-  buffers. Most of them sit on the port-link inputs: the top has no register
-  on `pclk0` to `pclk7`, so each link input's budget counts from the clock's
-  edge, while the partition's view asks for 231 ps of hold at SS. Padding the
-  partition's link inputs against its clock pin would move that delay into
-  the partition, which is built once. At global route the top's hold
-  buffers take 20.97% of its cell area against 10%, and 16,128 of the
-  20,898 feed port-link inputs.
-- The top's global route ends with 0 overflow (M2 17.7%), setup +10.2 ps and
-  hold -3.8 ps at FF after repair. Its first detailed route stalled at the
-  partitions' pins, where the ends of the top's M5 straps stood 0.1 um from
-  them; with those strap ends cut back to 2 um the route reaches 0
-  violations in seven passes and the antenna check finds no net (First
-  route of the top).
-- The top's shift mode reads -5,467.8 ps of setup at SS on `scan_out[0]`
-  to `scan_out[7]` in its first ECO session, launched by `pclk7` at
-  `u_port7`. The partition's timing views are written from its functional
-  constraints, where `scan_in` is held at 0 and the last lockup latch of
-  each chain runs on `pclk`, so at the top the chains leave the partitions
-  on a port clock that the partitions' muxes do not select in that mode,
-  and the hops between partitions are not timed at all. The views need the
-  scan clock's arcs, and the top's shift mode needs the port clocks kept
-  off those pins. The ECO cannot repair it.
-- The top's `core_clk` insertion (631.9 ps at SS) misses 350 ps, because
-  its trees are delayed to meet the partitions' registers, and its spread
-  (123.4 ps) misses 80 ps. SRAM clock advance ranges from -41.6 to +31.5 ps
-  against 30 to 40 ps.
-- `scan_clk` spreads 108.9 ps in the partition against 80 ps.
-- Flat timing on the final netlists at SS reads -928.1 ps of functional
-  setup on a scan hop from the top's `fabric_clk` lockup latch into
-  `u_port0`'s first SI pin, timed as a crossing, and -25.8 ps of hold on
-  an `inv_` input that the ECO would repair; in the shift mode -1,612.6 ps
-  of setup and -497.3 ps of hold on the port links, which the top's
-  constraints time against `pclk0` to `pclk7` while the partitions run on
-  `scan_clk`. The top's constraints must time the port links against
-  `scan_clk` in the shift mode, as the partition's do.
-- The top's first sign-off run fails `structure` (its constant outputs and
-  unread inputs are not yet listed with reasons), `equiv` and `rtl` on the
-  partitions' `scan_in` pins, which stitching rewires, and `rtl` on nine
-  registers that synthesis merged or recoded and the comparison did not
-  pair. The sign-off command cannot be told about the rewired partition
-  pins: its `[[inserted]]` entry takes only the top's own ports, and a run
-  that named `u_port*/scan_in*` there stopped with "matches no port of the
-  final netlist". That item stays open as a tool limitation in
-  `signoff/pending`, and the project's scan shift simulation, which passes
-  through all eight chains of both final netlists, stands in for it.
+- The partition's own hold report at TT reads -19.4 ps in the shift mode
+  on the functional D pins of `miss_page` flops, which `scan_en` deselects
+  while shifting; sign-off's shift-mode hold at TT passes on the same
+  database. The report times those pins because it holds each scan flop's
+  SE pin at 1 rather than the port, so that every register behind a clock
+  gate is timed. Its `scan_clk` spread (108.9 ps at SS on the first routed
+  partition, same clock tree) misses 80 ps.
+- The ECO stage on a routed partition stopped on DRT-1231 (a scan flop's
+  SE pin without an access point) in each of three attempts, with and
+  without free sites around the new cells (Shift-mode ECO of the 32-entry
+  partition). The route stage now repairs shift-mode hold before detailed
+  routing, and the ECO repairs only a miss, so the partition's ECO needed
+  no route. The cause of DRT-1231 is not known.
+- The top's hold cells are now `HB4xp67`, which gives the same delay as
+  `BUFx2` cells in about a third less area: 7,101 cells and 724.7 um2 after
+  global route of the second pass, against 20,898 and 1,523.5 um2 on the
+  first. Most of them still pad the port-link inputs, whose budget counts
+  from the `pclk` edge at the top while the partition's link registers are
+  clocked about 230 ps later. Padding those inputs inside the partition, in
+  its own repair against the clock pin, would move that delay into the
+  block, which is built once.
+- The top's first pass read -5,467.8 ps of shift-mode setup on
+  `scan_out`, launched by `pclk7`, because the partition's views carried
+  only functional arcs. The views now carry arcs on `pclk`, `core_clk` and
+  `scan_clk`; in shift mode the top creates no port clock and times the
+  port links on `scan_clk`, and sign-off holds the idle clock of each mode
+  at 0 (moated-ATU plan, Clocks). The early run on the synthesised top
+  passes with these constraints. The second pass's global route read
+  -104.2 ps of setup before repair and -8.1 ps of hold after it, and its
+  detailed route ends with 0 violations and no antenna net. On its routed
+  database the ECO's sessions read shift-mode setup +397.4 ps at SS, hold
+  -19.0 ps (SS) and -14.5 ps (FF) in shift and -16.6 ps at FF in the
+  functional mode, and functional setup -686.0 ps at SS on `scan_out`,
+  whose functional bound (one `core_clk` period from `u_port7`'s clock pin)
+  was too short for the partition's own bound plus the route across the die;
+  that bound is now two periods. The ECO's repairs were being routed when
+  this was written.
+- The top's `core_clk` insertion (541.8 ps at TT on the first pass) misses
+  350 ps, because its trees are delayed to meet the partitions' registers,
+  and the skew across the hierarchy (122.3 ps) misses 100 ps. SRAM clock
+  advance ranged from -41.6 to +31.5 ps against 30 to 40 ps. The second
+  pass has the same tree (`core_clk` registers at 614.9 ps at SS).
+- Flat timing on the first pass's final netlists failed in both modes on
+  the constraints that the second pass replaces (a scan hop timed as a
+  crossing in the functional mode, and the port links on `pclk0` to `pclk7`
+  in shift); its figures are in `signoff/pending` until the second pass is
+  finished and timed again.
+- The top's structure check passes with its 32 constant outputs and 92
+  unread inputs listed with reasons from the moated-ATU interface, and
+  equiv passes with the partitions' `scan_in` pins held at their RTL value
+  of 0 in the functional comparison (both on the first pass's final top).
+  `[[inserted]]` ports still take only the top's own ports. `rtl` fails on
+  nine registers: synthesis recoded the arbiter's two-bit slot register
+  into one-hot bits, which the walker slots read, and folded bit 0 of each
+  cache controller's `fill_entry_held` to a constant. Synthesis now runs
+  without FSM recoding and keeps those flops, which gives every listed
+  register its RTL name and width in a synthesis of the top (5,939 flops)
+  and leaves the partition's netlist byte for byte the same. No top has
+  been built or signed off with it yet.
 - The static IR drop at the top, named in the review table, has not run.
   The port-to-port check (`make port-paths`) traced every output of both
   placed levels back to its startpoints and found no input port among them;
