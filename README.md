@@ -54,10 +54,10 @@ hold repaired before routing, unless the row names another run.
 | Partition outline | about 2:1 | 65 x 130 um | Partition size against the micro-TLB depth |
 | Top outline | about 3:1 | 839.8 x 280.8 um | Second top floorplan and clock tree |
 | Channels between partitions | at most 12 um | 10 um | Second top floorplan and clock tree |
-| Clock skew within a domain | 80 ps | at TT: partition pclk 47.6, core_clk 35.9, scan_clk 69.3 ps; top core_clk 79.6, fabric_clk 81.2, scan_clk 104.4 ps (108.9 ps of partition scan_clk at SS) | `make clock-targets` in First finish, GDS and sign-off of the top; Routed 32-entry partition |
-| Insertion within a level | 350 ps | at TT: partition pclk 242.9, core_clk 251.3, scan_clk 310.5 ps; top core_clk 541.8, fabric_clk 566.4, scan_clk 678.2 ps (the top's trees are delayed to meet the partitions) | `make clock-targets` in First finish, GDS and sign-off of the top |
-| Top pin to partition registers | 595 ps | at TT: core_clk 520.7, pclk 256.2, scan_clk 728.2 ps | `make clock-targets` in First finish, GDS and sign-off of the top |
-| Skew across the hierarchy | 100 ps | at TT: core_clk 122.3, fabric_clk 81.2, pclk 47.6, scan_clk 154.5 ps | `make clock-targets` in First finish, GDS and sign-off of the top |
+| Clock skew within a domain | 80 ps | at TT: partition pclk 49.8, core_clk 35.8, scan_clk 69.8 ps; top core_clk 79.6, fabric_clk 81.2, scan_clk 104.4 ps (partition scan_clk 109.8 ps at SS in its finish report) | `make clock-targets` on the partition of Partition route with shift-mode hold repaired before routing and the first pass's top |
+| Insertion within a level | 350 ps | at TT: partition pclk 244.3, core_clk 251.1, scan_clk 309.8 ps; top core_clk 541.8, fabric_clk 566.4, scan_clk 678.2 ps (the top's trees are delayed to meet the partitions) | `make clock-targets` on the partition of Partition route with shift-mode hold repaired before routing and the first pass's top |
+| Top pin to partition registers | 595 ps | at TT: core_clk 520.3, pclk 257.0 to 257.7, scan_clk 727.5 ps | `make clock-targets` on the partition of Partition route with shift-mode hold repaired before routing and the first pass's top |
+| Skew across the hierarchy | 100 ps | at TT: core_clk 122.8, fabric_clk 81.2, pclk 49.8, scan_clk 153.8 ps | `make clock-targets` on the partition of Partition route with shift-mode hold repaired before routing and the first pass's top |
 | Static IR drop | 3% a rail (1% partition, 2% top) | partition passes its 1%; top not run | `signoff run` on the partition |
 | DRC, LVS | clean | partition passes | `signoff run` on the partition |
 
