@@ -147,3 +147,12 @@ partition's view already takes 946 ps before the chain crosses the die.
 Nothing samples ``scan_out`` in that mode, and the bound is now two periods
 (for the next build). The repairs' 926 nets went to one detailed route at
 the end of the stage, which was still running when this record was written.
+
+Stopped
+-------
+
+The machine that held this run was shut down while the ECO's detailed
+route of the 926 repaired nets was in its first pass (about 960 violations
+at 80% of the pass, 23 minutes in). No ECO database, finish, GDS or
+sign-off of the second pass exists; the next top is built from synthesis
+with the constraint and synthesis changes named above.
