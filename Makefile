@@ -49,12 +49,12 @@ ci: test-model
 clean:
 	rm -rf build/*
 
-# Every level from a clean checkout to GDS: the partition first, then the top,
-# whose clock tree and routing read the partition's clock-tree views and whose
-# ECO and finish read the routed partition's views
+# Every level from a clean checkout to GDS. The top's floorplan and placement
+# read the placed partition's views, its clock tree and routing the partition's
+# clock-tree views, and its ECO and finish the routed partition's views, so two
+# jobs (8 and 7 threads, Makefile.flow) let the top run while the partition routes.
 signoff-build:
-	$(MAKE) gds-atu_port routed-views-atu_port
-	$(MAKE) gds-atu_top
+	$(MAKE) -j 2 gds-atu_top routed-views-atu_port
 
 # Sign-off of both levels and the own checks; every one runs even if one fails
 signoff: signoff-build

@@ -8,6 +8,18 @@ set repair_dont_use [lsearch -all -inline -not -exact $dont_use_cells SDF*]
 lappend repair_dont_use *_ASAP7_75t_R
 set_dont_use $repair_dont_use
 
+# The clock muxes name the kit's RVT cell in the RTL. In the tree they take
+# the flops' and buffers' LVT: the RVT mux took 60 ps of pclk's 335 ps of
+# insertion at SS.
+set block [ord::get_db_block]
+set mux_master [[ord::get_db] findMaster AO22x2_ASAP7_75t_$synth_vt]
+foreach inst [$block getInsts] {
+  if {[string match *_clock_mux.u_mux [$inst getName]]} {
+    $inst swapMaster $mux_master
+    puts "cts: [$inst getName] swapped to [$mux_master getName]"
+  }
+}
+
 # Clone clock inverters next to their registers
 repair_clock_inverters
 

@@ -71,7 +71,7 @@ if {$antenna_violations} {
   check_placement -verbose
 }
 
-# Route in detail. THREADS may be raised for this stage alone.
+# Route in detail at the level's thread count
 if {[info exists ::env(ROUTE_THREADS)]} {
   set_thread_count $::env(ROUTE_THREADS)
 }

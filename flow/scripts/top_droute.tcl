@@ -19,8 +19,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $reports/route_pdn_$net.rpt
 }
 
-# Route in detail on the global routes' guides. THREADS may be raised for
-# this stage alone.
+# Route in detail on the global routes' guides, at the level's thread count
 set stage_threads [thread_count]
 if {[info exists ::env(ROUTE_THREADS)]} {
   set_thread_count $::env(ROUTE_THREADS)

@@ -77,8 +77,11 @@ hold repaired before routing, unless the row names another run.
 | `make scan-sim` | Scan shift simulation through every chain of the final netlists |
 
 `make` runs each flow stage only when the content of its inputs has changed.
-`build/` holds every result and is never committed. Set `THREADS` to pin the
-thread count (default 8); runs repeat exactly only at a fixed count.
+`build/` holds every result and is never committed. Each level's tools run
+at a thread count fixed in `flow/Makefile.flow` (8 for the partition, 7 for
+the top) and hashed with every stage, since runs repeat exactly only at a
+fixed count; `make signoff` runs the partition and the top as two jobs side
+by side. `THREADS` sets only the cores that `signoff run` takes.
 
 ## Tools
 
