@@ -933,12 +933,18 @@ tree is built, because the tree builder would otherwise clone them and move
 them away. The partitions' ``core_clk`` and ``scan_clk`` pins leave the tree
 and are driven by an H-tree of repeaters from the mux (or the ``scan_clk``
 pin) through the strip above the SRAMs, so that all eight see equal buffers
-and wire. A partition reaches its own registers about 313 ps after its pin
-at SS, so the top's ``core_clk`` and ``fabric_clk`` trees are delayed by a
+and wire. The top's ``core_clk`` and ``fabric_clk`` trees are delayed by a
 chain of buffers after each mux until their registers meet the partitions'
-registers. The top's insertion is then well above 350 ps. That is the
-price of skew within 100 ps across the hierarchy, and the insertion target
-is listed as missed.
+registers, at the partition pins' arrival plus the partition's own insertion
+that its slow view records. Inside the partition, ``scan_clk`` reaches the
+``pclk`` domain's registers later than the ``core_clk`` domain's, because
+the ``pclk`` tree is deeper; the ``core_clk`` mux's scan input is delayed
+until both meet, so that shift paths between the domains need no hold
+buffers, while the functional ``core_clk`` keeps its own tree's insertion
+(about 200 ps at SS in the clock tree stage, against about 300 ps when the
+``core_clk`` root itself was delayed). Where the top's insertion still
+exceeds 350 ps, that is the price of skew within 100 ps across the
+hierarchy, and the target is listed as missed.
 
 The top times each partition through its timing views, one per corner,
 written from the partition's routed database with ``scan_mode`` and

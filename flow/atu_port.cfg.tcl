@@ -39,10 +39,12 @@ set power_connects {{M1 M2} {M2 M5}}
 set scan_enable_port scan_en
 set scan_swaps {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# clock tree: the core_clk domain's tree is shallower than the pclk domain's,
-# so its root is delayed until scan_clk reaches both together
-set clock_balance {core_clk pclk core_clock BUFx4_ASAP7_75t_L}
-set clock_balance_tolerance 10.0
+# clock tree: scan_clk reaches each domain through that domain's clock mux
+# ({functional clock, mux}); the mux of the domain whose registers scan_clk
+# reaches first gets its scan input delayed until both arrive together
+set scan_balance {{core_clk u_core_clock_mux.u_mux} {pclk u_port_clock_mux.u_mux}}
+set scan_balance_cell BUFx4_ASAP7_75t_L
+set scan_balance_tolerance 10.0
 
 # placement
 set place_density 0.68

@@ -37,45 +37,62 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean register latency of a clock, from the middle of its latency range
-proc mean_latency {clock} {
-  sta::redirect_string_begin
-  report_clock_latency -clock [get_clocks $clock] -digits 1
-  set text [sta::redirect_string_end]
-  if {![regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} $text -> low high]} {
-    error "no latency for $clock in:\n$text"
-  }
-  return [expr {($low + $high) / 2.0}]
-}
-
-# Balance the domain roots. scan_clk reaches both domains' registers through
-# their own muxes, so a domain whose tree is shallower is delayed at its root
-# until both arrive together; otherwise every path between the domains needs
-# hold buffers in the shift mode.
-if {[info exists clock_balance]} {
-  lassign $clock_balance early_clock late_clock root_net delay_cell
-  set block [ord::get_db_block]
-  set delay_master [[ord::get_db] findMaster $delay_cell]
-  for {set step 0} {$step < 12} {incr step} {
-    set gap [expr {[mean_latency $late_clock] - [mean_latency $early_clock]}]
-    puts [format "cts: %s arrives %.1f ps after %s" $late_clock $gap $early_clock]
-    if {$gap < $clock_balance_tolerance} {
-      break
-    }
-    set net [$block findNet $root_net]
-    set driver [$net getFirstOutput]
-    set name "clock_balance_$step"
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    set tree_net [odb::dbNet_create $block "${root_net}_$step"]
-    $tree_net setSigType CLOCK
-    foreach load [$net getITerms] {
-      if {$load ne $driver} {
-        $load connect $tree_net
+# Mean arrival of scan_clk at the registers of each domain at SS, in ps: a
+# register belongs to the domain whose functional clock also reaches it
+proc scan_means {domains} {
+  set all [::clock_arrival::latencies]
+  set means {}
+  foreach domain $domains {
+    set clock [lindex $domain 0]
+    set times {}
+    dict for {pin corners} [dict get $all scan_clk] {
+      if {[dict exists $all $clock $pin] && [dict exists $corners slow]} {
+        lappend times [dict get $corners slow]
       }
     }
+    if {![llength $times]} {
+      error "cts: scan_clk reaches no $clock register"
+    }
+    dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+  }
+  return $means
+}
+
+# Balance scan_clk between the domains. It reaches each domain's registers
+# through that domain's mux, and the pclk tree is about 85 ps deeper than the
+# core_clk tree at SS, so every shift path between the domains would need hold
+# buffers. The mux of the domain that scan_clk reaches first gets its scan
+# input delayed, one buffer at a time, until both arrive within the
+# tolerance. The functional clocks keep their own trees' insertion: delaying
+# the core_clk root instead added about 120 ps at SS to every core_clk
+# register, and the top then delayed its own registers to match them.
+if {[info exists scan_balance]} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster $scan_balance_cell]
+  lassign $scan_balance first second
+  for {set step 0} {$step < 16} {incr step} {
+    set means [scan_means $scan_balance]
+    set gap [expr {[dict get $means [lindex $second 0]] - [dict get $means [lindex $first 0]]}]
+    puts [format "cts: scan_clk reaches %s registers %.1f ps after %s registers at SS" \
+      [lindex $second 0] $gap [lindex $first 0]]
+    if {abs($gap) < $scan_balance_tolerance} {
+      break
+    }
+    set mux [$block findInst [lindex [expr {$gap > 0 ? $first : $second} ] 1]]
+    if {$mux eq "NULL"} {
+      error "cts: no clock mux [lindex [expr {$gap > 0 ? $first : $second}] 1]"
+    }
+    set pin [$mux findITerm B1]
+    set net [$pin getNet]
+    set name "scan_balance_$step"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set tail [odb::dbNet_create $block "${name}_net"]
+    $tail setSigType CLOCK
+    $pin disconnect
+    $pin connect $tail
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $tree_net
-    $buffer setLocation {*}[[$driver getInst] getLocation]
+    [$buffer findITerm Y] connect $tail
+    $buffer setLocation {*}[$mux getLocation]
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
   }

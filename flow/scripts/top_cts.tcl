@@ -317,13 +317,37 @@ proc delay_tree {clock net keep x y target} {
   return $count
 }
 
-# Balance the top's core_clk registers against the partitions' registers, at
-# the partition pins' mean arrival plus the routed partition's own mean
-# core_clk insertion at SS (312.9 ps). The partitions' trunk stays on the
-# mux, ahead of the chain.
-if {![info exists partition_core_latency]} {
-  set partition_core_latency 312.9
+# The partition's own insertion from a clock pin at SS, in ps, midway between
+# the shortest and longest clock tree paths that its slow view records
+proc view_clock_latency {lib_file pin_name} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "cts: $lib_file has no pin $pin_name"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set group [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  set times {}
+  foreach type {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $type]
+    if {![regexp $pattern $group -> time]} {
+      error "cts: $lib_file records no ${type}_clock_tree_path on $pin_name"
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
+
+# Balance the top's core_clk registers against the partitions' registers, at
+# the partition pins' mean arrival plus the partition's own core_clk
+# insertion at SS from its view. The partitions' trunk stays on the mux,
+# ahead of the chain.
+if {![info exists partition_core_latency]} {
+  set partition_core_latency [view_clock_latency $views/${partition_master}_slow.lib core_clk]
+}
+puts [format "cts: partition core_clk insertion %.1f ps at SS from its view" $partition_core_latency]
 set core_mux [$block findInst u_core_clock_mux.u_mux]
 lassign [pin_point [$core_mux findITerm Y]] mux_x mux_y
 delay_tree core_clk [[$core_mux findITerm Y] getNet] [list [$block findInst core_clk_trunk_root]] $mux_x $mux_y \
