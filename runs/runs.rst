@@ -209,3 +209,23 @@ in this folder, named in the last column by title.
      - 0 router, 0 antenna
      - -
      - Second pass of the top: views with both clock sets
+   * - Partition rebuilt, scan clock balanced at the muxes
+     - atu_port
+     - GDS, sign-off (SIGNOFF PASS)
+     - +22.6
+     - 0
+     - +5.85 (FF, both modes)
+     - 0
+     - 0 router, 0 deck
+     - 4,775
+     - Rebuild with the partition's scan clock balanced at its muxes
+   * - Third pass of the top
+     - atu_top
+     - ECO (stopped in its route)
+     - -118.6 before repair (global route); -23.5 (ECO session, SS)
+     - -8,324 before repair
+     - -6.6 after repair (global route); -18.0 (ECO session, shift, FF)
+     - 0
+     - 0 router, 0 antenna
+     - 6,409 (global route)
+     - Rebuild with the partition's scan clock balanced at its muxes

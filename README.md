@@ -11,29 +11,30 @@ x86-64 page tables over an AXI4 read port. Host invalidations purge every
 level before their completion returns. The block is built in ASAP7 at a
 1.0 GHz core clock.
 
-![Routed top level](runs/pictures/top_route.png)
+![Routed top level](runs/pictures/top_route_third.png)
 
 **Status: not signed off.** The RTL, testbench, protocol models and the flow
-are in place at both levels. The partition, routed again with its shift-mode
-hold repaired before detailed routing, gives SIGNOFF PASS in a full
-`signoff run` (Partition route with shift-mode hold repaired before
-routing); two of the project's own checks still miss on it (hold at TT in
-the shift mode, and `scan_clk` spread). The top was built again from its
-floorplan on partition views that carry the scan clock's arcs and is routed
-with no violation (Second pass of the top: views with both clock sets); its
-ECO was routing its repairs when this was written, so the top's final
-database, GDS and sign-off figures below still come from its first pass
-(First finish, GDS and sign-off of the top). The design is signed off only
-when both levels pass and every own check passes. The RTL is frozen at
-commit de7a270: a later RTL change needs a reason from a report, a review
-or a failing test (moated-ATU plan, section RTL freeze).
+are in place at both levels. Both levels were built again from a clean
+`build/` (Rebuild with the partition's scan clock balanced at its muxes). The partition, whose scan clock is now balanced at its
+clock muxes so that its `core_clk` registers sit about 120 ps earlier at SS,
+gives SIGNOFF PASS in a full `signoff run`; two of the project's own checks
+still miss on it (hold at TT in the shift mode, -4.8 ps, and utilization,
+60.1%). The top's third pass, synthesised with its register names kept and
+clocked against the partition's new insertion, is routed with no violation;
+its ECO found 155 cells to repair and was stopped while routing them, so
+the top's final database, GDS and sign-off figures below still come from
+its first pass (First finish, GDS and sign-off of the top). The design is
+signed off only when both levels pass and every own check passes. The RTL
+is frozen at commit de7a270: a later RTL change needs a reason from a
+report, a review or a failing test (moated-ATU plan, section RTL freeze).
 
 ## Targets and results
 
 The last column names the run behind each figure: a record in `runs/`, by
 its title, or a run of `signoff` on the commit that holds this table, by its
-check. Partition figures come from the partition routed with shift-mode
-hold repaired before routing, unless the row names another run.
+check. Partition figures come from the rebuilt partition (Rebuild with the
+partition's scan clock balanced at its muxes), unless the row names another
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,20 +47,20 @@ hold repaired before routing, unless the row names another run.
 | Cells at the top | about 18,000 | 39,736 placed, 12,163 of them buffers | Second top floorplan and clock tree |
 | Setup at SS, placed partition | met | pclk +97 ps, core_clk +175 ps | Partition size against the micro-TLB depth |
 | Setup at SS, placed top | met | core_clk +11.9 ps, fabric_clk +61.3 ps (ideal clocks) | Second top floorplan and clock tree |
-| Setup, routed partition | met | +18.4 ps, worst over modes and corners | `signoff run` on the partition, `runs/signoff.csv` |
-| Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+5.9 ps worst); own report at TT: shift -19.4 ps on functional D pins that sign-off does not time while shifting | `signoff run` on the partition; `make report-hold` |
-| Hold buffers | 8% partition, 10% top | 2.93% partition (1,787 cells); top 724.7 um2 of HB4xp67 after global route of the second pass (20.97% on the first pass's final top) | `make report-hold`; Second pass of the top; First finish, GDS and sign-off of the top |
+| Setup, routed partition | met | +22.6 ps, worst over modes and corners | `signoff run` on the partition, `runs/signoff.csv` (Rebuild with the partition's scan clock balanced at its muxes) |
+| Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+5.85 ps worst); own report at TT: func +1.3 ps, shift -4.8 ps on a scan hop, which sign-off times at +11.9 ps | `signoff run` on the partition; `make report-hold` (Rebuild with the partition's scan clock balanced at its muxes) |
+| Hold buffers | 8% partition, 10% top | 2.51% partition (1,518 cells, 119.9 um2); top 676.0 um2 of HB4xp67, 10.55% of its cell area after global route of the third pass (20.97% on the first pass's final top) | `make report-hold` (Rebuild with the partition's scan clock balanced at its muxes); Rebuild with the partition's scan clock balanced at its muxes; First finish, GDS and sign-off of the top |
 | SLVT | at most 25% a level | 0.9% partition, 1.3% top (first pass) | `make report-hold`; First finish, GDS and sign-off of the top |
-| Partition utilization | 58% | 60% routed (4,837 um2 of cells) | Partition route with shift-mode hold repaired before routing |
+| Partition utilization | 58% | 60.1% final (4,775 um2 of cells), outside the own check's band of 56 to 60% | `make check-floorplan-final`, `signoff run` (Rebuild with the partition's scan clock balanced at its muxes) |
 | Partition outline | about 2:1 | 65 x 130 um | Partition size against the micro-TLB depth |
 | Top outline | about 3:1 | 839.8 x 280.8 um | Second top floorplan and clock tree |
 | Channels between partitions | at most 12 um | 10 um | Second top floorplan and clock tree |
-| Clock skew within a domain | 80 ps | at TT: partition pclk 49.8, core_clk 35.8, scan_clk 69.8 ps; top core_clk 79.6, fabric_clk 81.2, scan_clk 104.4 ps (partition scan_clk 109.8 ps at SS in its finish report) | `make clock-targets` on the partition of Partition route with shift-mode hold repaired before routing and the first pass's top |
-| Insertion within a level | 350 ps | at TT: partition pclk 244.3, core_clk 251.1, scan_clk 309.8 ps; top core_clk 541.8, fabric_clk 566.4, scan_clk 678.2 ps (the top's trees are delayed to meet the partitions) | `make clock-targets` on the partition of Partition route with shift-mode hold repaired before routing and the first pass's top |
-| Top pin to partition registers | 595 ps | at TT: core_clk 520.3, pclk 257.0 to 257.7, scan_clk 727.5 ps | `make clock-targets` on the partition of Partition route with shift-mode hold repaired before routing and the first pass's top |
-| Skew across the hierarchy | 100 ps | at TT: core_clk 122.8, fabric_clk 81.2, pclk 49.8, scan_clk 153.8 ps | `make clock-targets` on the partition of Partition route with shift-mode hold repaired before routing and the first pass's top |
-| Static IR drop | 3% a rail (1% partition, 2% top) | partition passes its 1%; top not run | `signoff run` on the partition |
-| DRC, LVS | clean | partition passes | `signoff run` on the partition |
+| Clock skew within a domain | 80 ps | partition at SS: pclk 50.3, core_clk 39.9, scan_clk 58.9 ps (finish report; sign-off's clock skew 58.9 ps); top at TT: core_clk 79.6, fabric_clk 81.2, scan_clk 104.4 ps | finish report and `signoff run` (Rebuild with the partition's scan clock balanced at its muxes); `make clock-targets` on the first pass's top |
+| Insertion within a level | 350 ps | partition, mean register arrival at TT: pclk 199.3, core_clk 137.7, scan_clk 246.0 ps (sign-off); top at TT: core_clk 541.8, fabric_clk 566.4, scan_clk 678.2 ps on the first pass, whose trees are delayed to meet the partitions; the third pass delays the top's core_clk registers to 480.5 ps at SS, against 614.9 ps on the second | `signoff run` (Rebuild with the partition's scan clock balanced at its muxes); `make clock-targets` on the first pass's top; Rebuild with the partition's scan clock balanced at its muxes |
+| Top pin to partition registers | 595 ps | at TT on the first pass: core_clk 520.3, pclk 257.0 to 257.7, scan_clk 727.5 ps; not measured on a finished third pass | `make clock-targets` on the first pass's top |
+| Skew across the hierarchy | 100 ps | at TT on the first pass: core_clk 122.8, fabric_clk 81.2, pclk 49.8, scan_clk 153.8 ps; not measured on a finished third pass | `make clock-targets` on the first pass's top |
+| Static IR drop | 3% a rail (1% partition, 2% top) | partition 0.17%; top not run | `signoff run` on the partition (Rebuild with the partition's scan clock balanced at its muxes) |
+| DRC, LVS | clean | partition passes | `signoff run` on the partition (Rebuild with the partition's scan clock balanced at its muxes) |
 
 ## Using the repository
 
@@ -112,48 +113,57 @@ The design is not signed off. The partition gives SIGNOFF PASS; the top
 has not had a full `signoff run` on a finished second pass. Each miss is
 listed with its figure in `signoff/pending`. In short:
 
-- The partition's own hold report at TT reads -19.4 ps in the shift mode
-  on the functional D pins of `miss_page` flops, which `scan_en` deselects
-  while shifting; sign-off's shift-mode hold at TT passes on the same
-  database. The report times those pins because it holds each scan flop's
-  SE pin at 1 rather than the port, so that every register behind a clock
-  gate is timed. Its `scan_clk` spread (108.9 ps at SS on the first routed
-  partition, same clock tree) misses 80 ps.
+- The partition's own hold report at TT reads -4.8 ps in the shift mode,
+  on a scan hop from `u_fill_fifo.read_gray[0]` to the SI pin of
+  `u_fill_fifo.storage[1][4]`, whose clocks arrive 48 ps apart; sign-off's
+  own shift-mode hold at TT reads +11.9 ps on the same database. The report
+  holds each scan flop's SE pin at 1 rather than the port, so that every
+  register behind a clock gate is timed, and extracts its own parasitics;
+  which of the two differences gives the 16.7 ps has not been traced. The
+  partition's final utilization is 60.1% against 58% (own band 56 to 60%);
+  its `scan_clk` spread at SS fell from 109.8 to 58.9 ps with the scan clock
+  balanced at the muxes.
 - The ECO stage on a routed partition stopped on DRT-1231 (a scan flop's
   SE pin without an access point) in each of three attempts, with and
   without free sites around the new cells (Shift-mode ECO of the 32-entry
   partition). The route stage now repairs shift-mode hold before detailed
   routing, and the ECO repairs only a miss, so the partition's ECO needed
   no route. The cause of DRT-1231 is not known.
-- The top's hold cells are now `HB4xp67`, which gives the same delay as
-  `BUFx2` cells in about a third less area: 7,101 cells and 724.7 um2 after
-  global route of the second pass, against 20,898 and 1,523.5 um2 on the
-  first. Most of them still pad the port-link inputs, whose budget counts
+- The top's hold cells are `HB4xp67`, which gives the same delay as
+  `BUFx2` cells in about a third less area: 6,623 cells and 676.0 um2
+  after global route of the third pass, 10.55% of the top's cell area
+  against 10%. Most of them pad the port-link inputs, whose budget counts
   from the `pclk` edge at the top while the partition's link registers are
-  clocked about 230 ps later. Padding those inputs inside the partition, in
-  its own repair against the clock pin, would move that delay into the
-  block, which is built once.
+  clocked about 275 ps later at SS. Padding those inputs inside the
+  partition was tried and withdrawn: the partition's hold repair padded
+  every queue-entry flop apart (+6% area, -132 ps setup), and one chain
+  per port could not meet hold at FF within the ports' setup slack at SS
+  (Rebuild with the partition's scan clock balanced at its muxes). Nine in
+  ten `pclk` registers sit behind clock gates with two or three buffer
+  levels below them, and that depth sets the delay that each link input
+  needs.
 - The top's first pass read -5,467.8 ps of shift-mode setup on
   `scan_out`, launched by `pclk7`, because the partition's views carried
   only functional arcs. The views now carry arcs on `pclk`, `core_clk` and
   `scan_clk`; in shift mode the top creates no port clock and times the
   port links on `scan_clk`, and sign-off holds the idle clock of each mode
-  at 0 (moated-ATU plan, Clocks). The early run on the synthesised top
-  passes with these constraints. The second pass's global route read
-  -104.2 ps of setup before repair and -8.1 ps of hold after it, and its
-  detailed route ends with 0 violations and no antenna net. On its routed
-  database the ECO's sessions read shift-mode setup +397.4 ps at SS, hold
-  -19.0 ps (SS) and -14.5 ps (FF) in shift and -16.6 ps at FF in the
-  functional mode, and functional setup -686.0 ps at SS on `scan_out`,
-  whose functional bound (one `core_clk` period from `u_port7`'s clock pin)
-  was too short for the partition's own bound plus the route across the die;
-  that bound is now two periods. The ECO's repairs were being routed when
-  this was written.
-- The top's `core_clk` insertion (541.8 ps at TT on the first pass) misses
-  350 ps, because its trees are delayed to meet the partitions' registers,
-  and the skew across the hierarchy (122.3 ps) misses 100 ps. SRAM clock
-  advance ranged from -41.6 to +31.5 ps against 30 to 40 ps. The second
-  pass has the same tree (`core_clk` registers at 614.9 ps at SS).
+  at 0 (moated-ATU plan, Clocks). On the third pass's routed database the
+  ECO's sessions read shift-mode setup +306.0 ps at SS and hold -5.7 ps
+  (SS) and -18.0 ps (FF), functional setup -23.5 ps at SS and functional
+  hold +9.5 ps at FF, and changed 155 cells; `scan_out`, now bounded at two
+  `core_clk` periods in the functional mode, no longer misses. The repairs'
+  detailed route was stopped in its first pass, so the third pass has no
+  final database, GDS or sign-off.
+- The top's `core_clk` insertion (541.8 ps at TT on the first pass)
+  misses 350 ps, because its trees are delayed to meet the partitions'
+  registers, and the skew across the hierarchy (122.3 ps) misses 100 ps.
+  SRAM clock advance ranged from -41.6 to +31.5 ps against 30 to 40 ps.
+  With the partition's `core_clk` registers about 120 ps earlier, the third
+  pass delays the top's `core_clk` registers to 480.5 ps at SS, against
+  614.9 ps on the second; it has not been measured at TT on a finished top.
+  The partitions' `scan_clk` pins arrive 137 ps after their `core_clk` pins,
+  because the `scan_clk` pin sits on the south edge about 280 um from the
+  centre line where its H-tree turns north.
 - Flat timing on the first pass's final netlists failed in both modes on
   the constraints that the second pass replaces (a scan hop timed as a
   crossing in the functional mode, and the port links on `pclk0` to `pclk7`
@@ -169,8 +179,8 @@ listed with its figure in `signoff/pending`. In short:
   cache controller's `fill_entry_held` to a constant. Synthesis now runs
   without FSM recoding and keeps those flops, which gives every listed
   register its RTL name and width in a synthesis of the top (5,939 flops)
-  and leaves the partition's netlist byte for byte the same. No top has
-  been built or signed off with it yet.
+  and leaves the partition's netlist byte for byte the same. The third
+  pass is built with it, but has no final database to compare yet.
 - The static IR drop at the top, named in the review table, has not run.
   The port-to-port check (`make port-paths`) traced every output of both
   placed levels back to its startpoints and found no input port among them;
