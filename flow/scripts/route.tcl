@@ -27,8 +27,12 @@ if {![info exists hold_margin]} {
   set hold_margin 10
 }
 
-# Route globally, keeping a quarter of each layer free for the detailed router
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+# Route globally, keeping part of each layer free for the detailed router.
+# Pin access crowds M2 and M3, where the detailed router's first pass found
+# most of its violations with a quarter kept free on every layer.
+foreach {layer share} {M2 0.5 M3 0.4 M4 0.15 M5 0.15} {
+  set_global_routing_layer_adjustment $layer $share
+}
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
