@@ -18,6 +18,44 @@ north edge to the partition's pins take about 60 ps of that. The partition's
 constraints therefore carry 576 + 60 = 636 ps outside its pins, which leaves
 1,280 - 636 - 38.4 = 605.6 ps from a pin to the first or last flop inside it.
 
+Port links at the top
+---------------------
+
+The top's constraints give each port link the specification's 576 ps outside
+the block, counted from the mean ``pclk<k>`` arrival at the port registers,
+which all lie in ``u_port<k>``. Timed on the partitions' views, the top holds
+no register on ``pclk<k>``, and sign-off's ``at_mean_arrival`` then returns
+the clock alone, which counts from the edge at the pin, while each view's
+arcs carry the partition's own clock tree. Counted from the pin, the links'
+30 ps minimum input delay asked for hold cells worth the whole tree (about
+300 ps at SS) on every link input, and flat timing, which counts from the
+registers, then failed setup on the same paths by up to 263 ps (sign-off
+record "Finish and sign-off of the top's third pass").
+
+Each view's stage therefore measures the mean ``pclk`` arrival at the
+partition's registers at its corner, as sign-off measures a budget's
+reference, and writes it beside the view (``atu_port_CORNER_pclk.tcl``). The
+top's constraints move the link budgets by that mean, M:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay from the ``pclk<k>`` pin, max / min (ps)
+     - Output delay from the ``pclk<k>`` pin, max / min (ps)
+   * - ``port<k>_req_*`` inputs, ``port<k>_rsp_*`` outputs
+     - 576 + M / 30 + M
+     - 576 - M / 0 - M
+
+A session with only one corner's view, as every sign-off session, takes that
+corner's mean; a flow session with the slow and the fast view takes the slow
+one's, which is exact for setup at SS and leaves the inputs' hold at FF to the
+partition's own closure against 30 ps from its mean. In flat timing the
+partitions are netlists, ``at_mean_arrival`` finds their registers, and the
+budgets stand as written. Sign-off's ``sdc`` check compares the delays as
+written with the specification's, so the moved link delays stand in the
+pending list with this reason.
+
 Core-side ports on ``core_clk``
 -------------------------------
 

@@ -114,6 +114,13 @@ delay is 30 ps on every input.
      - ``core_clk``
      - 500 ps
 
+The port registers of link k lie in the partition ``u_port<k>``, behind
+its own ``pclk`` tree, so the link budgets count from their mean arrival, not
+from the edge at the ``pclk<k>`` pin. A timing view of the block that you
+build from its partitions' views must move the link delays by that mean,
+which the partition's view stage writes beside each view; the block's own
+constraints do so (moated-ATU partition port budgets, Port links at the top).
+
 Every handshake output comes from a flop, and no path runs from an input
 port to an output port, so no combinational loop can form through the block.
 
@@ -159,11 +166,12 @@ Pins
        above partition k in that order from west to east, port 0 at the
        west end
    * - South, west end
-     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, then ``scan_*``
+     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, then ``scan_in``,
+       ``scan_out``, ``scan_en`` and ``scan_mode``
    * - South, west of the centre
      - ``inv_*``
    * - South, centre
-     - ``core_clk``, ``core_rst_n``
+     - ``core_clk``, ``core_rst_n``, ``scan_clk``
    * - South, east of the centre
      - ``axi_*``
    * - West

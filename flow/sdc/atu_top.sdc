@@ -80,22 +80,59 @@ set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Port-link budgets count from the mean clock arrival at the port registers
+# (moated-ATU plan, Interfaces and budgets), and link k's registers all lie in
+# u_port<k>. Where the partitions are timing views, at_mean_arrival sees no
+# register on pclk<k> at the top and gives the pin's edge, while the view's
+# arcs carry the partition's own tree. Each view's stage measures the mean
+# pclk arrival at the partition's registers at its corner and writes it beside
+# the view, and the budgets here move by it, so that the top reads the links
+# as flat timing does. Sign-off loads one corner's view; a session with the
+# slow and the fast view takes the slow one's mean, which is exact for setup
+# at SS, and at FF leaves the inputs' hold to the partition's own closure
+# against 30 ps from its mean, which the top's port buffer and wire only add to.
+proc partition_pclk_mean {} {
+  set views [get_libs -quiet atu_port_*]
+  if {![llength $views]} {
+    return 0.0
+  }
+  if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set view [get_libs atu_port_$::env(SIGNOFF_ROLE)]
+  } elseif {[llength $views] == 1} {
+    set view [lindex $views 0]
+  } else {
+    set view [get_libs atu_port_slow]
+  }
+  set mean_file [file rootname [get_property $view filename]]_pclk.tcl
+  if {![file exists $mean_file]} {
+    error "atu_top.sdc: $mean_file, the partitions' mean pclk arrival beside their view, is missing"
+  }
+  source $mean_file
+  return $atu_port_pclk_mean
+}
+
 # Port links on pclk0 to pclk7, and on scan_clk with the core side's budget
 # while shifting
+set link_mean [expr {$mode eq "shift" ? 0.0 : [partition_pclk_mean]}]
 foreach k $ports_k {
   set inputs [get_ports port${k}_* -filter "direction == input"]
   set outputs [get_ports port${k}_* -filter "direction == output"]
+  set offset 0.0
   if {$mode eq "shift"} {
     set clock [at_mean_arrival scan_clk]
     set budget 500.0
   } else {
     set clock [at_mean_arrival pclk$k]
     set budget 576.0
+    # Only the pin's edge (no reference register at the top) moves.
+    if {[llength $clock] == 2} {
+      set offset $link_mean
+    }
   }
-  set_input_delay {*}$clock -max $budget $inputs
-  set_input_delay {*}$clock -min 30.0 $inputs
-  set_output_delay {*}$clock -max $budget $outputs
-  set_output_delay {*}$clock -min 0.0 $outputs
+  set_input_delay {*}$clock -max [expr {$budget + $offset}] $inputs
+  set_input_delay {*}$clock -min [expr {30.0 + $offset}] $inputs
+  set_output_delay {*}$clock -max [expr {$budget - $offset}] $outputs
+  set_output_delay {*}$clock -min [expr {0.0 - $offset}] $outputs
 }
 
 # AXI4 read port, invalidation queue and pass-through on core_clk
