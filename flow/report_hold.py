@@ -30,17 +30,20 @@ foreach macro $macros {{
 }}
 {extra_libs}
 read_db {database}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The timer sees extracted wires only once they are read back as SPEF;
+# without this the report timed pin loads alone, with no wire delay. They are
+# read before the constraints, as sign-off reads them, since the port budgets'
+# reference registers are picked as the constraints are read.
+write_spef {spef}
+read_spef {spef}
 set ::env(SIGNOFF_MODE) {mode}
 set ::clock_tree_built 1
 source flow/scripts/shift_case.tcl
 read_sdc {sdc}
+shift_case_to_flops
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-# The timer sees extracted wires only once they are read back as SPEF;
-# without this the report timed pin loads alone, with no wire delay.
-write_spef {spef}
-read_spef {spef}
 
 set hold_area 0.0
 set hold_count 0

@@ -165,6 +165,7 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source flow/scripts/shift_case.tcl
 read_sdc flow/sdc/atu_top.sdc
+shift_case_to_flops
 set_propagated_clock [all_clocks]
 
 # Bound each partition's crossings between its pclk and core_clk as the

@@ -171,12 +171,16 @@ set ::clock_tree_built 1
 if {$::env(ECO_STEP) eq "extract"} {
   open_stage 9_eco.odb
 } else {
-  # Hold scan_en at the scan flops' SE pins rather than at the port, so that
-  # the registers behind clock gates stay timed in shift mode. The names that
+  # Read the extracted wires first, as sign-off does, since the port budgets'
+  # reference registers are picked as the constraints are read. Then hold
+  # scan_en at the scan flops' SE pins rather than at the port, so that the
+  # registers behind clock gates stay timed in shift mode. The names that
   # odb gives escape a bus bit's brackets, so an earlier list of instance
   # names here missed most flops with STA-0363.
+  read_spef $spef
   source [file dirname [info script]]/shift_case.tcl
   read_sdc $::env(FLOW_SDC)
+  shift_case_to_flops
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }
@@ -190,9 +194,6 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-# Read the extracted wires; the rules have one set
-read_spef $spef
-
 # Judge the routed timing at this corner. A repair starts only on a miss, and
 # then aims at a margin: 10 ps in shift mode, since a block's hold reads 4 to
 # 6 ps worse in flat timing than alone. Each repair costs a route over the
@@ -204,9 +205,15 @@ if {![info exists eco_hold_margin]} {
 }
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: %s mode at the %s corner, worst setup slack %.1f ps, hold slack %.1f ps" $mode $corner $setup_slack $hold_slack]
+# Slew and capacitance on the extracted wires: the flow repaired them on
+# global-route estimates, and at the top the long fill-bus nets broke the slew
+# limit at SS once routed
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "eco: %s mode at the %s corner, worst setup slack %.1f ps, hold slack %.1f ps, %d slew and %d capacitance misses" \
+  $mode $corner $setup_slack $hold_slack $slew_misses $cap_misses]
 report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/eco_hold_${mode}_$corner.txt
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
   puts "eco: $mode mode needs no repair at the $corner corner"
   exit
 }
@@ -228,6 +235,9 @@ set_dont_use $repair_dont_use
 # small load), so the same hold delay costs about a third less area.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
 global_route -start_incremental
+if {$slew_misses > 0 || $cap_misses > 0} {
+  repair_design
+}
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 repair_timing -setup -setup_margin 0
 
