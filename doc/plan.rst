@@ -1012,12 +1012,14 @@ signals on M2 to M7.
      - North, above partition k, in that order from west to east
    * - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
      - South, west end, beside the fabric logic
-   * - ``scan_*``
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - South, east of the AHB pins
    * - ``inv_*``
      - South, west of the centre, under the lookup and invalidation logic
-   * - ``core_clk``, ``core_rst_n``
-     - South, centre
+   * - ``core_clk``, ``core_rst_n``, ``scan_clk``
+     - South, centre; ``scan_clk`` enters beside ``core_clk``, whose tree it
+       shares from each clock mux, so that it reaches the partitions' pins
+       as early
    * - ``axi_*``
      - South, east of the centre, under the walker
    * - ``dma_in_*``
@@ -1048,6 +1050,12 @@ pin, the wire into the pin cannot clear the strap's end, so the top's route
 stage cuts those strap ends back to 2 um from the edge, the band in which
 the rows already stop. The rails below keep every cut strap connected, and
 the grid's connectivity is checked after the cut.
+
+The mesh's first VDD strap on M8 lies over the SRAM band, where the core's
+M5 straps stop, so the rows under the band had no VDD strap above them and
+drew their current through the few M5 straps beside the macros. One more
+VDD strap on M8 runs along those rows, just under the band's halo, with a via
+stack to every M5 strap that it crosses and to each VDD strap on M9.
 
 The static IR-drop limit is 3% of the supply per rail, shared between the
 levels because their drops add: 1% for a partition's grid and 2% for the top's

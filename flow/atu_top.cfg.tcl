@@ -41,13 +41,16 @@ set sram_halo 2.0
 # Port link pins of partition k above it, in the partition's own order
 set link_groups {port<k>_req_* {pclk<k> prst_n<k>} port<k>_rsp_*}
 
-# South edge stretches as fractions of the die width, and the side edges
+# South edge stretches as fractions of the die width, and the side edges.
+# scan_clk enters beside core_clk on the centre line, like the tree that it
+# shares the partitions' clock muxes with: from the scan group, about 280 um
+# west, it reached the partitions' scan_clk pins 96 ps later at SS.
 set edge_groups {
   bottom {
     {0.02 0.14} {{ahb_* fabric_clk fabric_rst_n}}
-    {0.14 0.20} {scan_*}
+    {0.14 0.20} {{scan_mode scan_en scan_in* scan_out*}}
     {0.36 0.48} {inv_*}
-    {0.49 0.51} {{core_clk core_rst_n}}
+    {0.49 0.51} {{scan_clk core_clk core_rst_n}}
     {0.52 0.92} {axi_*}
   }
   left {

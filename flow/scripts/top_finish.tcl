@@ -12,6 +12,29 @@ set ::clock_tree_built 1
 open_stage 9_eco.odb
 set_propagated_clock [all_clocks]
 
+# The top was floorplanned on the placed partition's abstract, whose pins are
+# the routed partition's but whose obstructions lack the SLVT implant layers of
+# the routed abstract that sign-off and the GDS read. Give every partition the
+# routed abstract's master. The copy gets its own name, since read_lef names
+# the library after the file and the placed abstract's library keeps its own.
+set routed_lef $results/${partition_master}_routed.lef
+file copy -force $views/$partition_master.lef $routed_lef
+read_lef -library $routed_lef
+set routed_master [[[ord::get_db] findLib [file rootname [file tail $routed_lef]]] findMaster $partition_master]
+if {$routed_master eq "NULL"} {
+  error "finish: $routed_lef holds no $partition_master"
+}
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    if {![$inst swapMaster $routed_master]} {
+      error "finish: [$inst getName] does not take the routed abstract's master"
+    }
+    incr swapped
+  }
+}
+puts "finish: $swapped partitions take the routed abstract's master"
+
 # The ECO locks every cell that was placed before its repairs, including the
 # cells that repair_timing resizes, so a widened cell can be left over its
 # neighbour. Find each overlap in the rows, let only the overlapping cells

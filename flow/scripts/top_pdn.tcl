@@ -22,6 +22,15 @@ set m8_pitch [dict get $mesh_m8 pitch]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset [expr {$m8_pitch / 4 - $m8_width / 2}]
 
+# The mesh's first VDD strap lies over the SRAM band, where the core's M5
+# straps stop, so the rows under the band were fed through the few M5 straps
+# beside it; its clock buffers dropped 2.36% on the third pass. One more VDD
+# strap runs along those rows, just under the band's halo, and reaches the M9
+# columns like the rest. It keeps 3.2 um from the VSS strap below, since
+# pdngen dropped it at 1.3 um; its pitch is longer than the die is tall.
+add_pdn_stripe -grid core -layer M8 -width $m8_width -nets VDD -pitch 1000.0 \
+  -offset [expr {$sram_south_space - $sram_halo - 1.0}]
+
 # Centre the M9 straps under the bump columns. Offsets count from the core's
 # west edge, the bump columns from the die's.
 set m9_width [dict get $mesh_m9 width]
