@@ -66,10 +66,11 @@ signoff: signoff-build
 
 # Hand-off views of each level under build/handoff
 HANDOFF := $(BUILD)/handoff
-views: signoff-build
+views: signoff-build views-atu_top
 	mkdir -p $(HANDOFF)/atu_port $(HANDOFF)/atu_top
 	cp $(BUILD)/atu_port/final.gds $(BUILD)/atu_port/final.v $(BUILD)/atu_port/final.spef $(HANDOFF)/atu_port/
 	cp $(ROUTED_VIEWS)/atu_port.lef $(ROUTED_VIEWS)/atu_port_*.lib $(HANDOFF)/atu_port/
 	cp $(atu_port_SDC) $(HANDOFF)/atu_port/
 	cp $(BUILD)/atu_top/final.gds $(BUILD)/atu_top/final.v $(BUILD)/atu_top/final.spef $(HANDOFF)/atu_top/
+	cp $(TOP_HANDOFF_VIEWS)/atu_top.lef $(TOP_HANDOFF_VIEWS)/atu_top_*.lib $(HANDOFF)/atu_top/
 	cp $(atu_top_SDC) $(HANDOFF)/atu_top/

@@ -7,17 +7,10 @@ set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# Read this corner's libraries alone. With several corners loaded, every view
-# gets the slow corner's clock-to-output, which hides hold misses at the top.
-set tag [dict get $corners $corner]
-foreach vt $vt_flavours {
-  foreach lib [liberty_files $tag $vt] {
-    read_liberty $lib
-  }
-}
-foreach macro $macros {
-  read_liberty $lib_dir/$macro.lib
-}
+source [file dirname [info script]]/views_common.tcl
+
+# Read this corner's libraries alone
+read_corner_libraries $corner
 read_db $::env(PARTITION_DB)
 set block [ord::get_db_block]
 
@@ -30,17 +23,8 @@ set block [ord::get_db_block]
 # out: write_timing_model counts a driving cell into every arc, which makes
 # the top's hold look better than flat timing by the driver's delay.
 set ::env(SIGNOFF_MODE) flow
-set sdc_in [open $::env(FLOW_SDC)]
 set view_sdc $views/${top_module}_$corner.sdc
-set sdc_out [open $view_sdc w]
-foreach line [split [read $sdc_in] \n] {
-  if {[regexp {^\s*set_driving_cell\M} $line]} {
-    continue
-  }
-  puts $sdc_out $line
-}
-close $sdc_in
-close $sdc_out
+write_view_sdc $::env(FLOW_SDC) $view_sdc
 
 # A block with its clock tree is timed with propagated clocks
 set clock_tree [expr {[info exists ::env(PARTITION_CLOCK_TREE)] && $::env(PARTITION_CLOCK_TREE)}]

@@ -75,7 +75,7 @@ run.
 | `make place` | Both levels through placement |
 | `make gds-atu_port`, `make gds-atu_top` | Each level through clock tree, routing, finish and GDS |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at both levels and every own check |
-| `make views` | The hand-off views under `build/handoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of the partition; GDS, netlist, SPEF and SDC of the top |
+| `make views` | The hand-off views under `build/handoff`: GDS, LEF, Liberty (SS, TT and FF, each written in a session of its own), netlist, SPEF and SDC of each level; the top's Liberty carries the partitions' views of the same corner |
 | `make own-checks` | Flat timing, clock targets, cell targets, the port-to-port check, the four-state check and the scan shift simulation |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
 | `make model-counterexamples` | Each model with one fixed rule turned off, expected to fail |
