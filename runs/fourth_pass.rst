@@ -144,3 +144,35 @@ partitions' pins, then detailed routing on the global route's guides) took
 60.3 minutes. Violations after each pass: 16,601, 2,395, 1,230, 159, 26,
 7, 1, 1 and 0; ``route: 0 nets break an antenna rule after detailed
 routing``.
+
+Top: ECO, finish and sign-off
+-----------------------------
+
+The ECO's sessions read shift-mode hold -29.0 ps at SS (558 cells changed,
+on the port-link inputs against the top's scan_clk reference, 225 slew
+misses repaired) and -20.8 ps at FF (353 cells), functional setup -19.4 ps
+at SS (13 cells) and hold -0.1 ps at FF (2 cells); the repaired nets routed
+from 9,214 violations after the first pass to 0, with 0 antenna nets. The
+finish stage found no overlap. Its own report (both corners loaded) reads
+setup -267.3 ps at SS and hold +7.7 ps at FF.
+
+``signoff run --only logic,timing,gatesim -j 5`` and ``--only drc,lvs -j 7``
+ran side by side on the final top:
+
+.. code-block:: text
+
+   PASS  size, structure, equiv, rtl, gatesim, crossings, parasitics, corners, exceptions, constrained
+   fail setup/func/SS: -0.26731 ns, miss_ready[6]$_SDFF_PN0_/QN to u_core.request_pasid[12]$_DFFE_PP_/D; 286 of 15534 endpoints miss
+   fail slew/func/SS: 218 pins over; worst _34312_/D 0.8253 ns (at most 0.32)
+   fail capacitance/func/SS: 53 pins over; worst wire31218/Y 44.16 fF (at most 23.04)
+   fail slew/func/TT (clocks): 223.45 ps (at most 60), u_fabric_reset_sync.sync_stage1$_DFF_PN0_/CLK; 17 of 5947 pins over
+   fail input_delay/func: [0.282, 0.828] ns against the mean clock arrival at SS (the tool: row)
+   PASS  lvs          7 of 7 items passed, 1038 s
+   fail rule/M6.W.2: 989 of 'Max. vertical width of M6 : 640nm' at (450.78, 65.28) ...
+   fail rule/M9.W.5: 21 of 'Max. width of M9 : 2000nm' at (456.00, 140.40) ...
+
+Hold is met in both modes at every corner (worst +6.6 ps, shift at FF).
+The setup miss, the slew and capacitance on the ECO's wire buffers, the
+clock slew at the AHB reset synchronizer and the two grid rules were not
+traced before the session ended; the layout group (placement, macros,
+grid, routing, power, IR) and the own checks on the final top were not run.

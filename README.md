@@ -13,23 +13,19 @@ level before their completion returns. The block is built in ASAP7 at a
 
 ![Final top level of the third pass](runs/pictures/top_final_third.png)
 
-**Status: not signed off.** The RTL, testbench, protocol models and the flow
-are in place at both levels. The partition, rebuilt with its scan clock
-balanced at its clock muxes, gives SIGNOFF PASS in a full `signoff run`
-(Rebuild with the partition's scan clock balanced at its muxes); of the
-project's own checks on it only utilization misses (60.1% against the own
-band of 56 to 60%). The top's third pass is finished: ECO, fill, GDS and
-most of `signoff run` ran on it (Finish and sign-off of the top's third
-pass). Its logic checks pass, `rtl` and `crossings` included; its timing
-misses by 2.3 ps of setup at SS on one SRAM read path and by up to 6.6 ps
-of shift-mode hold on input ports, electrical, IR drop (2.36% on VDD) and
-the partition abstract's match fail, and its DRC and LVS were not run.
-Flat timing across both levels fails setup by 263.6 ps at SS, mostly on
-the port links, whose budgets the top counts from the `pclk` edge at its
-pin and flat timing from the partitions' registers. The design is signed
-off only when both levels pass and every own check passes. The RTL is
-frozen at commit de7a270: a later RTL change needs a reason from a report,
-a review or a failing test (moated-ATU plan, section RTL freeze).
+**Status: not signed off.** The partition, built again in the fourth pass
+with per-layer global-route shares, gives SIGNOFF PASS (setup +36.8 ps,
+hold +4.5 ps); its utilization (60.03%) misses the own band. The top's
+fourth pass counts its port-link budgets from the partitions' registers and
+is finished to GDS: LVS passes and hold is met in both modes at every
+corner, but functional setup misses by 267.3 ps at SS on the partitions'
+miss_ready paths, slew, capacitance, clock slew and two grid DRC rules fail,
+and the layout group and own checks were not run on it (Fourth pass:
+port-link budgets from the partitions' registers). Sign-off's sdc check
+fails the moved link delays, which is open as a 'tool:' row with flat timing
+as the stand-in. The figures in the table below are from the third pass
+unless the row names the fourth. The RTL is frozen at commit de7a270 (moated-ATU plan,
+section RTL freeze).
 
 ## Targets and results
 
