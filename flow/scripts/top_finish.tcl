@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 # the routed abstract that sign-off and the GDS read. Give every partition the
 # routed abstract's master. The copy gets its own name, since read_lef names
 # the library after the file and the placed abstract's library keeps its own.
+set placed_master [[ord::get_db] findMaster $partition_master]
 set routed_lef $results/${partition_master}_routed.lef
 file copy -force $views/$partition_master.lef $routed_lef
 read_lef -library $routed_lef
@@ -34,6 +35,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "finish: $swapped partitions take the routed abstract's master"
+# With both masters in the database, a lookup by name (DEF reading among
+# them) finds the placed abstract's, so the database keeps the routed one only
+odb::dbMaster_destroy $placed_master
+set found [[ord::get_db] findMaster $partition_master]
+if {$found eq "NULL" || [[$found getLib] getName] ne [[$routed_master getLib] getName]} {
+  error "finish: the database still finds a $partition_master master other than the routed abstract's"
+}
 
 # The ECO locks every cell that was placed before its repairs, including the
 # cells that repair_timing resizes, so a widened cell can be left over its
