@@ -18,6 +18,14 @@ sdc = ["flow/sdc/atu_port.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The partition alone, with the bench in the top's place on its core-side
+# ports, so that inv_ack, which no top port shows, is judged as well
+[[extra_bench]]
+top = "atu_port_tb"
+files = ["tb/atu_tb_pkg.sv", "tb/atu_port_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
