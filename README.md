@@ -53,9 +53,9 @@ run.
 |---|---|---|---|
 | Hit throughput | 100% | 100% | `signoff --only bench`, both levels |
 | Hit latency | at most 6 port cycles | 4 | `signoff --only bench`, both levels |
-| Testbench runs | all pass | 10 of 10 at both levels | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27 / 17, partition 27 / 18 | `signoff --only mutants` |
-| Line / branch coverage | 90% | 99.5% / 99.2% (top) | `signoff --only coverage` |
+| Testbench runs | all pass | 10 of 10 at both levels; partition bench 2 of 2 | `signoff --only bench`; `signoff --only coverage` on the partition |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 / 17; partition 30 / 18 with the partition bench, 27 / 18 without it | `signoff --only mutants`: partition on commit 287074a, top on b708a50, whose top-level RTL and bench 287074a leaves as they are |
+| Line / branch coverage | 90% | 99.5% / 99.2% (top), 100% / 100% (partition) | `signoff --only coverage` on commit 287074a, both levels |
 | Cells per partition | about 25,000 | 22,534 placed (UTLB_ENTRIES 32) | Partition size against the micro-TLB depth |
 | Cells at the top | about 18,000 | 39,736 placed, 12,163 of them buffers | Second top floorplan and clock tree |
 | Setup at SS, placed partition | met | pclk +97 ps, core_clk +175 ps | Partition size against the micro-TLB depth |
@@ -190,18 +190,37 @@ continued: the top's ECO held from functional paths); its misses are in
   third pass (it extracted them but never read them back); its earlier TT
   figures (-4.8 ps on the partition, -29.6 and -59.7 ps on the first top)
   are void.
-- Surviving mutants, from the last runs of `signoff --only mutants`
-  (top 27 of 30 and 17 of 20 in control, partition 27 of 30 and 18 of 20).
-  At the top: an early release of one partition's core-side reset
-  synchronizer, a lost clear of a pointer synchronizer, a slot release in
-  the arbiter, and three in partitions' acknowledge FIFOs (a close flag
-  inverted, a write enable stuck at 1, a close term stuck at 0). In the
-  partition: two bits of the acknowledge FIFO's close hold and write-pointer
-  synchronizer, one in the control's acknowledge state, one in the fill
-  FIFO's write side and one in the miss FIFO's reset. Reading the RTL, none
-  of them changes an output that the specification defines under the
-  stated resets and protocols (the arbiter's release needs a grant whose
-  miss falls without its handshake, which only a partition reset on another
-  clock could cause; the acknowledge mutants add pulses or a cycle's delay
-  that the invalidation engine's OR and the unstated completion latency
-  hide). This is reasoning, not a proof, and no formal check was run.
+- Surviving mutants, from the runs of `signoff --only mutants` (the
+  partition on commit 287074a, the top on b708a50, whose top-level RTL and
+  bench are unchanged since): top 27 of 30 and 17 of 20 in control,
+  partition 30 of 30 and 18 of 20. The partition bench (`tb/atu_port_tb.sv`, an extra bench in
+  `signoff/atu_port.toml`) drives the partition's core-side ports in the
+  top's place and counts `inv_ack` pulses against the invalidations taken,
+  which no top port shows. It catches the three partition mutants that added
+  acknowledges: the acknowledge FIFO's write-side pointer clear, one bit of
+  its write-pointer synchronizer, and the control's acknowledge state kept
+  through a core reset. Sign-off does not count an extra bench at a release,
+  where the partition falls back to 27 of 30. Two partition mutants survive.
+  The fill FIFO's write side ready while closed differs only when a crossing
+  reset is shorter than its eight-cycle hold, which the 32 ns minimum reset
+  rules out. The miss FIFO's write side taking a word in the first cycle of
+  its reset writes a word that the read side, closed from the second core
+  edge after the pin falls, never reads. None of the six top survivors
+  changes a top output. The early release of one partition's core-side reset
+  synchronizer comes one cycle before the top's, while the partition's
+  crossing is still closed. The lost clear of a fill FIFO's read-pointer
+  synchronizer and the lost close term of an acknowledge FIFO differ only for
+  a reset shorter than eight cycles. The arbiter's slot release needs a grant
+  whose miss falls without its handshake, and a core side drops `miss_valid`
+  only in a core reset, on the edge that also resets the arbiter. The
+  inverted close flag and the write enable stuck at 1 in acknowledge FIFOs
+  add an acknowledge when a crossing reopens, or delay one by a `pclk`
+  cycle. The invalidation engine collects acknowledges only from the
+  broadcast on, and a partition that has just left reset holds no formed
+  response, so it acknowledges within a few cycles, long before the sweep of
+  more than 512 cycles ends. The partition bench catches both acknowledge
+  FIFO changes when they are made by hand in a copy of the partition's RTL.
+  For the top survivors this is reasoning, not a proof: the `port_reset` and
+  `core_reset` runs of the mutants on early release, lost clear, close flag
+  and close term, with `+trace`, print the same responses and reads as the
+  design without a mutant, and no formal check was run.
