@@ -301,21 +301,21 @@ in this folder, named in the last column by title.
      - Fifth pass, concluded: the top's remaining sign-off groups and own checks
    * - Sixth pass of the partition
      - atu_port
-     - ECO, first round's route (running at the session's end)
-     - met (route stage)
+     - GDS, SIGNOFF PASS (recorded)
+     - +31.8
      - 0
-     - +10.0 (route stage); +1.1 (ECO judgement, shift, FF)
+     - +0.9 (shift, SS)
      - 0
-     - 0 antenna (route)
-     - 4,818
+     - 0 deck (36 of 98 windows), 0 antenna
+     - 4,776
      - Sixth pass: the top's clock trunk on wide upper metal, and a larger partition
    * - Sixth pass of the top
      - atu_top
-     - global route (detailed route stopped at its start for memory)
-     - -112.6 before repair; -9.1 after repair (global route)
-     - -5,801 before repair; -14.5 after repair
-     - +10.0 (global route)
+     - ECO, first round's route (running when the session landed)
+     - -9.1 (global route); -61.0 (ECO, routed, func SS)
+     - -14.5 (global route)
+     - +10.0 (global route); -122.4 (ECO, routed, shift SS, before repair)
      - 0
-     - -
+     - 0 (detailed route)
      - -
      - Sixth pass: the top's clock trunk on wide upper metal, and a larger partition

@@ -185,3 +185,106 @@ grown to 19 GB beside sign-off's layout group on the fifth pass's top).
 The global route stage's database stands, so the next ``make`` starts the
 top at its detailed route. Clock targets, sign-off and flat timing on the
 sixth pass have not run.
+
+The sixth pass's partition, finished
+------------------------------------
+
+``make gds-atu_port routed-views-atu_port`` carried on from the ECO stage
+(eight threads, beside the top's detailed route). The ECO stage took 114.2
+minutes for the two cells of its first round. Its route of the three nets
+ran the detailed router over the whole partition, which met 393 to 472
+spacing markers on M1 and M2 in its first iterations, and it stopped twice
+on ``DRT-1231`` (``miss_key_index[21]$_SDFF_PP0_/D`` without an access
+point). The stage then stripped the wires of five nets around that pin and
+routed again to 0 violations. Its second round found nothing to repair:
+
+.. code-block:: text
+
+   eco: shift mode at the fast corner, worst setup slack 362.3 ps, hold slack 5.0 ps, 0 slew and 0 capacitance misses
+   eco: round 2 found nothing to repair, the routed database stands
+
+Finish (2.1 min), GDS (0.2 min) and the three routed views (1.1 to 1.2
+min each, one session a corner) followed. The finish report's clock
+arrivals at SS are pclk 261.6 to 304.4 ps, core_clk 171.0 to 200.1 ps and
+scan_clk 328.9 to 377.4 ps. Scan_clk still reaches the registers about
+160 ps after core_clk at SS (about 120 ps at TT on the fifth pass).
+
+``signoff run signoff/atu_port.toml -j 6`` on this partition failed only
+its record check, since the larger outline moves the die and core areas
+(die 8,791.4 um2 against 8,450, core 8,359 um2 against 8,020.4). It was run
+again with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS atu_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth pass
+     - Sixth pass
+   * - Die, um
+     - 65 x 130
+     - 66.3 x 132.6
+   * - Utilization (sign-off's utilisation_pct)
+     - 60.03%
+     - 57.64%
+   * - Setup, worst (functional, SS)
+     - +36.8 ps
+     - +31.8 ps
+   * - Hold, worst
+     - +4.5 ps
+     - +0.9 ps (shift, SS)
+   * - Clock skew (sign-off)
+     - 58.9 ps
+     - 48.3 ps
+   * - Static IR drop
+     - 0.17%
+     - 0.20%
+   * - Power
+     - 3.71 mW
+     - 3.73 mW
+   * - Wire length
+     - 191,339 um
+     - 192,152 um
+
+``make check-floorplan-final-atu_port`` passed (66.30 x 132.60 um, 2.000:1,
+57.6% of the core in cells and taps, eight chains of 908 flops), and ``make
+report-hold HOLD_LEVELS=atu_port`` read hold at TT +10.3 ps (func) and
++9.0 ps (shift), with hold buffers at 2.57% of the cell area (1,537 cells,
+122.5 um2). Both runs above predate the partition's extra bench; a whole
+run after it was added is recorded in the run table. The picture is
+``runs/pictures/port_final_sixth.png``.
+
+The sixth pass's top, detailed route and ECO
+--------------------------------------------
+
+``make route-atu_top`` (seven threads): the detailed route took 133.8
+minutes and ended with 0 violations (16,062 at the first iteration) and no
+antenna violation; its peak memory was 22.8 GB. The picture of the routed
+top is ``runs/pictures/top_route_sixth.png``.
+
+The ECO stage started on the routed partition's views. Its first round, on
+the routed wires:
+
+.. code-block:: text
+
+   eco: func mode at the slow corner, worst setup slack -61.0 ps, hold slack 25.3 ps, 1144 slew and 0 capacitance misses
+   eco: legalization moved 103 of 682 repaired cells more than 10 um, the farthest 43.7 um
+   eco: func mode at the slow corner, 662 cells changed, 1203 nets to route again
+   eco: func mode at the fast corner, worst setup slack 185.0 ps, hold slack -12.1 ps, 0 slew and 0 capacitance misses
+   eco: shift mode at the slow corner, worst setup slack 521.4 ps, hold slack -122.4 ps, 0 slew and 0 capacitance misses
+   eco: shift mode at the fast corner, worst setup slack 541.2 ps, hold slack -43.7 ps, 0 slew and 0 capacitance misses
+
+Global routing had ended with one slew miss against 320 ps; the ECO found
+1,144 pins over 304 ps (the limit less 5%). The worst are the partitions'
+``scan_mode`` pins, 823 to 2,567 ps from west to east on one BUFx6f net
+(``net28298``) that runs about 750 um along the partitions' south edges,
+mostly on M2 and M3 by its guides. Its extraction from the routed database
+gives 115.2 fF and 16.6 kOhm summed over its resistors; the fifth pass's
+final top held the same net at 123.6 fF and 16.9 kOhm, and sign-off passed
+its slew there. Why the ECO's session times it so slowly is not yet
+traced. The first round's repairs were being routed when the session had
+to land, so the top has no ECO database, finish, GDS, sign-off, clock
+targets or flat timing on the sixth pass.

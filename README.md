@@ -13,9 +13,10 @@ level before their completion returns. The block is built in ASAP7 at a
 
 ![Final top level of the fifth pass](runs/pictures/top_final_fifth.png)
 
-**Status: not signed off.** The last finished design is the fifth pass.
-Its partition gives SIGNOFF PASS (setup +36.8 ps, hold +4.5 ps), but its
-utilization (60.03%) misses 58%. Its top, finished to GDS, passes these
+**Status: not signed off.** The partition of the sixth pass gives SIGNOFF
+PASS on its 66.3 x 132.6 um outline (setup +31.8 ps, hold +0.9 ps,
+utilization 57.6%). The last finished top is the fifth pass's. It was
+finished to GDS and passes these
 sign-off checks: slack (every mode and corner; worst setup +11.2 ps,
 functional at SS, and worst hold +6.3 ps, functional at FF), clocks,
 constrained, exceptions, DRC on the windows that sign-off draws, LVS,
@@ -35,8 +36,8 @@ pass-through register in shift mode at FF. Still open at the top:
 The sixth pass takes these on: a larger partition for 58%, the top's clock
 trunk on wide M6 and M7 wire, the fabric_clk mux on the centre line, and an
 ECO slew margin (Sixth pass: the top's clock trunk on wide upper metal, and
-a larger partition). Its top has reached global routing, and its partition
-its ECO; neither is signed off yet. Each miss stands in `signoff/pending`
+a larger partition). Its top was in its ECO stage when this work landed,
+with no finished database yet. Each miss stands in `signoff/pending`
 with its figure. The top's figures in the table below are from the fifth
 pass unless the row names another run. The RTL is frozen at commit
 de7a270 (moated-ATU plan, section RTL freeze).
@@ -60,21 +61,21 @@ run.
 | Cells at the top | about 18,000 | 39,736 placed, 12,163 of them buffers | Second top floorplan and clock tree |
 | Setup at SS, placed partition | met | pclk +97 ps, core_clk +175 ps | Partition size against the micro-TLB depth |
 | Setup at SS, placed top | met | core_clk +11.9 ps, fabric_clk +61.3 ps (ideal clocks) | Second top floorplan and clock tree |
-| Setup, routed partition | met | +36.8 ps, worst over modes and corners | `signoff run` on the partition, `runs/signoff.csv` (Fifth pass: the top's grid rules, clock leaves and ECO parasitics) |
-| Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+4.5 ps worst); own report at TT: func +13.4 ps, shift +13.4 ps | `signoff run` on the partition; `make report-hold` (Fifth pass: the top's grid rules, clock leaves and ECO parasitics) |
+| Setup, routed partition | met | +31.8 ps, worst over modes and corners (sixth pass) | `signoff run` on the partition, `runs/signoff.csv` (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition) |
+| Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+0.9 ps worst, shift at SS; sixth pass); own report at TT: func +10.3 ps, shift +9.0 ps | `signoff run` on the partition; `make report-hold` (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition) |
 | Setup, routed top | met | fifth pass: met in both modes at every corner, worst +11.2 ps (functional, SS); functional +127.3 ps at TT, +177.8 ps at FF; flat timing across both levels on the fifth pass: +2.6 ps (functional, SS), every mode and corner met | `signoff run --only logic,timing,gatesim` on the top (Fifth pass, continued: the top's ECO held from functional paths); `make flat-timing` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Hold, routed top | met in both modes | fifth pass: met in both modes at every corner, worst +6.3 ps (functional, FF); shift +8.7 ps at SS, +8.0 ps at FF; flat timing across both levels: met but shift mode at FF, -0.1 ps at one pass-through register; own report at TT: func +18.3 ps, shift +12.6 ps | `signoff run --only logic,timing,gatesim` on the top (Fifth pass, continued: the top's ECO held from functional paths); `make flat-timing` (Fifth pass, concluded: the top's remaining sign-off groups and own checks); `make cell-targets` (Fifth pass, continued: the top's ECO held from functional paths) |
-| Hold buffers | 8% partition, 10% top | 2.47% partition (1,498 cells, 117.9 um2; fifth pass); top 5.90% of its cell area on the fifth pass's final top (3,551 cells, 362.4 um2; own hold at TT: func +18.3 ps, shift +12.6 ps) | `make report-hold` (Fifth pass: the top's grid rules, clock leaves and ECO parasitics); `make cell-targets` (Fifth pass, continued: the top's ECO held from functional paths) |
+| Hold buffers | 8% partition, 10% top | 2.57% partition (1,537 cells, 122.5 um2; sixth pass); top 5.90% of its cell area on the fifth pass's final top (3,551 cells, 362.4 um2; own hold at TT: func +18.3 ps, shift +12.6 ps) | `make report-hold` (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition); `make cell-targets` (Fifth pass, continued: the top's ECO held from functional paths) |
 | SLVT | at most 25% a level | 0.9% partition, 1.5% top | `make cell-targets` (Finish and sign-off of the top's third pass) |
-| Partition utilization | 58% | 60.03% final (sign-off's utilisation_pct; the own check prints 60.0% and fails it against its band of 56 to 60%) | `signoff run`, `make check-floorplan-final` (Fifth pass: the top's grid rules, clock leaves and ECO parasitics) |
-| Partition outline | about 2:1 | 65 x 130 um | Partition size against the micro-TLB depth |
+| Partition utilization | 58% | 57.64% final (sign-off's utilisation_pct; the own check prints 57.6% against its band of 56 to 60%, and passes) | `signoff run`, `make check-floorplan-final-atu_port` (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition) |
+| Partition outline | about 2:1 | 66.3 x 132.6 um | Sixth pass: the top's clock trunk on wide upper metal, and a larger partition |
 | Top outline | about 3:1 | 839.8 x 280.8 um | Second top floorplan and clock tree |
 | Channels between partitions | at most 12 um | 10 um | Second top floorplan and clock tree |
 | Clock skew within a domain | 80 ps | partition at SS: pclk 50.3, core_clk 39.9, scan_clk 58.9 ps (finish report; sign-off's clock skew 58.9 ps); top at TT on the fifth pass: core_clk 58.0, fabric_clk 69.3, scan_clk 110.7 ps | finish report and `signoff run` (Rebuild with the partition's scan clock balanced at its muxes); `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Insertion within a level | 350 ps | partition at TT, latest register, fifth pass: pclk 226.9, core_clk 152.3, scan_clk 271.4 ps; top at TT on the fifth pass: core_clk 401.9, fabric_clk 423.3, scan_clk 584.2 ps, whose trees are delayed to meet the partitions' registers | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Top pin to partition registers | 595 ps | at TT on the fifth pass: core_clk 434.9, pclk 238.7 to 239.4, scan_clk 559.9 ps | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Skew across the hierarchy | 100 ps | at TT on the fifth pass: core_clk 91.0, fabric_clk 69.3, pclk 37.4, scan_clk 124.2 ps | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
-| Static IR drop | 3% a rail (1% partition, 2% top) | partition 0.17%; top on the fifth pass: VSS 2.344% (VDD not judged: its session was stopped to keep the machine's memory); third pass VDD 2.362%, VSS 1.99% | `signoff run` on the partition (Fifth pass: the top's grid rules, clock leaves and ECO parasitics); `signoff run --only layout` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
+| Static IR drop | 3% a rail (1% partition, 2% top) | partition 0.20% (sixth pass); top on the fifth pass: VSS 2.344% (VDD not judged: its session was stopped to keep the machine's memory); third pass VDD 2.362%, VSS 1.99% | `signoff run` on the partition (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition); `signoff run --only layout` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | DRC, LVS | clean | partition passes; top on the fifth pass: the DRC deck finds nothing on the 488 windows that sign-off draws of 2,436, and LVS passes (7 of 7) | `signoff run` on the partition (Fifth pass: the top's grid rules, clock leaves and ECO parasitics); `signoff run --only drc` and `--only drc,lvs` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks; Fifth pass, continued: the top's ECO held from functional paths) |
 
 ## Using the repository
@@ -124,8 +125,9 @@ The documents are in `doc/`, in reStructuredText.
 
 ## Open items
 
-The design is not signed off. The partition gives SIGNOFF PASS on the fifth
-pass (Fifth pass: the top's grid rules, clock leaves and ECO parasitics).
+The design is not signed off. The partition gives SIGNOFF PASS on the sixth
+pass (Sixth pass: the top's clock trunk on wide upper metal, and a larger
+partition).
 The top was finished on the fifth pass with a reworked ECO (Fifth pass,
 continued: the top's ECO held from functional paths); its misses are in
 `signoff/pending` with their figures. In short:
@@ -166,17 +168,18 @@ continued: the top's ECO held from functional paths); its misses are in
 - Flat timing on the fifth pass: shift-mode hold at FF misses by 0.1 ps at
   one pass-through register, which sign-off's timing of the top alone
   reads as met (+8.0 ps worst); the difference is not traced.
-- The top's database holds the partition master from the placed
+- The top's database held the partition master from the placed
   partition's abstract, whose SLVT obstructions differ from the routed
-  LEF that sign-off reads (macros check).
+  LEF that sign-off reads (macros check). The finish stage now keeps the
+  routed abstract's master alone; no finished top has been judged with it.
+- On the sixth pass's routed top, the ECO's first round found 1,144 pins
+  over the slew limit less 5% (global routing had one over the limit),
+  worst the partitions' `scan_mode` pins at up to 2,567 ps on one net whose
+  extraction matches the fifth pass's; the cause is not yet traced.
 - Port-link budgets: sign-off reads the top's moved link delays against the
   pin of `pclk<k>`, since the partitions' views hold no register; this is
   open as a 'tool:' row, with flat timing across both levels as the
   stand-in. Tried again with signoff 1.6d on the fifth pass: unchanged.
-- The partition's final utilization is 60.03% against 58% (own band 56 to
-  60%) on the fifth pass; in the sixth pass's outline (66.3 x 132.6 um)
-  the routed partition's cells (4,818 um2, taps not counted) fill 57.6% of
-  the core.
 - The ECO stage on a routed partition stopped on DRT-1231 (a scan flop's
   SE pin without an access point) in each of three attempts on an earlier
   pass (Shift-mode ECO of the 32-entry partition). The ECO repeats a route
