@@ -253,8 +253,19 @@ again with ``--record``:
 57.6% of the core in cells and taps, eight chains of 908 flops), and ``make
 report-hold HOLD_LEVELS=atu_port`` read hold at TT +10.3 ps (func) and
 +9.0 ps (shift), with hold buffers at 2.57% of the cell area (1,537 cells,
-122.5 um2). Both runs above predate the partition's extra bench; a whole
-run after it was added is recorded in the run table. The picture is
+122.5 um2). Both sign-off runs above predate the partition's extra bench
+(``tb/atu_port_tb.sv``). A third whole run on commit 42c71c4, which holds
+it, gave the same verdict and figures:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2524 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS atu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its mutants check caught 30 of 30 and 18 of 20 in control; the survivors
+are 93 and 104, both in the crossing FIFOs' reset paths. The picture is
 ``runs/pictures/port_final_sixth.png``.
 
 The sixth pass's top, detailed route and ECO
@@ -282,9 +293,13 @@ Global routing had ended with one slew miss against 320 ps; the ECO found
 ``scan_mode`` pins, 823 to 2,567 ps from west to east on one BUFx6f net
 (``net28298``) that runs about 750 um along the partitions' south edges,
 mostly on M2 and M3 by its guides. Its extraction from the routed database
-gives 115.2 fF and 16.6 kOhm summed over its resistors; the fifth pass's
-final top held the same net at 123.6 fF and 16.9 kOhm, and sign-off passed
-its slew there. Why the ECO's session times it so slowly is not yet
-traced. The first round's repairs were being routed when the session had
+gives 115.2 fF and 16.6 kOhm summed over its resistors, and a session of
+its own (the SS libraries, the routed partition's slow view, this
+extraction read as SPEF) reads the same 823.3 and 2,567.4 ps at
+``u_port0/scan_mode`` and ``u_port7/scan_mode``. The fifth pass's final top
+held the same net (a BUFx6f, 123.6 fF, 16.9 kOhm), and sign-off's
+electrical check reported no miss on it. Global routing's estimate and
+sign-off both read this net well under the limit, and the ECO's session
+does not; the cause is not yet traced. The first round's repairs were being routed when the session had
 to land, so the top has no ECO database, finish, GDS, sign-off, clock
 targets or flat timing on the sixth pass.
