@@ -298,8 +298,10 @@ its own (the SS libraries, the routed partition's slow view, this
 extraction read as SPEF) reads the same 823.3 and 2,567.4 ps at
 ``u_port0/scan_mode`` and ``u_port7/scan_mode``. The fifth pass's final top
 held the same net (a BUFx6f, 123.6 fF, 16.9 kOhm), and sign-off's
-electrical check reported no miss on it. Global routing's estimate and
-sign-off both read this net well under the limit, and the ECO's session
-does not; the cause is not yet traced. The first round's repairs were being routed when the session had
+electrical check reported no miss on it. The net is held constant in both
+sign-off modes (``scan_mode`` at 0 or 1 by the constraints), which may be
+why sign-off does not judge it, but the ECO's functional session reads the
+same constraints and still reports it. Global routing's estimate had no
+miss on it either. The cause of the difference is not yet traced. The first round's repairs were being routed when the session had
 to land, so the top has no ECO database, finish, GDS, sign-off, clock
 targets or flat timing on the sixth pass.
