@@ -311,8 +311,8 @@ in this folder, named in the last column by title.
      - Sixth pass: the top's clock trunk on wide upper metal, and a larger partition
    * - Sixth pass of the top
      - atu_top
-     - ECO, first round's route (running when the session landed)
-     - -9.1 (global route); -61.0 (ECO, routed, func SS)
+     - ECO, second round (stopped to land)
+     - -9.1 (global route); -61.0 (ECO, routed, func SS); -52.6 (after the ECO's first round, routed)
      - -14.5 (global route)
      - +10.0 (global route); -122.4 (ECO, routed, shift SS, before repair)
      - 0

@@ -302,6 +302,20 @@ electrical check reported no miss on it. The net is held constant in both
 sign-off modes (``scan_mode`` at 0 or 1 by the constraints), which may be
 why sign-off does not judge it, but the ECO's functional session reads the
 same constraints and still reports it. Global routing's estimate had no
-miss on it either. The cause of the difference is not yet traced. The first round's repairs were being routed when the session had
-to land, so the top has no ECO database, finish, GDS, sign-off, clock
-targets or flat timing on the sixth pass.
+miss on it either. The cause of the difference is not yet traced. The first round's route stopped once on ``DRT-1231``
+(``u_core.u_axi_read.beat_data[297]$_DFFE_PP_/SE`` without an access
+point) and routed clean with five more nets stripped. The second round
+judged that routed result:
+
+.. code-block:: text
+
+   eco: func mode at the slow corner, worst setup slack -52.6 ps, hold slack 24.4 ps, 53 slew and 0 capacitance misses
+   eco: func mode at the slow corner, 46 cells changed, 122 nets to route again
+   eco: func mode at the fast corner, worst setup slack 172.6 ps, hold slack 6.9 ps, 0 slew and 0 capacitance misses
+
+The first round's setup repair had ended at +5.8 ps on its own estimate,
+so about 58 ps separates that estimate from the routed result, against
+about 25 ps on the fifth pass. The stage was stopped in the second round's
+shift-mode repair so that this work could land between runs. The top has
+no ECO database, finish, GDS, sign-off, clock targets or flat timing on the
+sixth pass, and the next ``make`` starts it again at its ECO stage.
