@@ -1067,11 +1067,13 @@ stage cuts those strap ends back to 2 um from the edge, the band in which
 the rows already stop. The rails below keep every cut strap connected, and
 the grid's connectivity is checked after the cut.
 
-The mesh's first VDD strap on M8 lies over the SRAM band, where the core's
-M5 straps stop, so the rows under the band had no VDD strap above them and
-drew their current through the few M5 straps beside the macros. One more
-VDD strap on M8 runs along those rows, just under the band's halo, with a via
-stack to every M5 strap that it crosses and to each VDD strap on M9.
+The M8 mesh holds a 1.6 um strap of each net every 10 um, half the 20 um
+that the fifth pass built: there the supplies dropped 2.3 to 2.4% at the
+SRAMs midway between two bump columns of their net, and most of it lay in
+the M8 straps and their stacks (Seventh pass: the top's M8 mesh at half the
+pitch). At 10 um the mesh has straps of both nets under the SRAM band's
+halo, so the rows under the band need no strap of their own; at 20 um one
+more VDD strap ran along them.
 
 The static IR-drop limit is 3% of the supply per rail, shared between the
 levels because their drops add: 1% for a partition's grid and 2% for the top's

@@ -72,9 +72,13 @@ set edge_groups {
 # gaps of 1.0, 1.2 and 2.0 um and kept it at 4 um). The kit's rule M6.W.2
 # caps an M6 shape at 640 nm tall; M6 runs east-west, so a via stack from a
 # north-south M5 strap to a 1.6 um M8 strap keeps at most five cuts in a row
-# (510 nm of M6), where pdngen had filled the crossing with 14.
+# (510 nm of M6), where pdngen had filled the crossing with 14. The M8 mesh
+# holds a 1.6 um strap of each net every 10 um: at 20 um the fifth pass's top
+# dropped 2.344% on VSS at sign-off, and the grid trial read 2.44% (VSS) and
+# 2.02% (VDD) at 20 um against 1.12% and 1.19% at 10 um (Seventh pass: the
+# top's M8 mesh at half the pitch).
 set rail_strap {M5 0.12 0.072 5.4 1.5}
-set mesh_m8 {width 1.6 pitch 20.0}
+set mesh_m8 {width 1.6 pitch 10.0 band_strap 0}
 set mesh_m9 {width 2.0 count 3 gap 4.0 pitch 80.0 first_centre 20.0}
 set stack_max_rows 5
 set supply_pin_layer M9
