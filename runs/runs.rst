@@ -319,3 +319,33 @@ in this folder, named in the last column by title.
      - 0 (detailed route)
      - -
      - Sixth pass: the top's clock trunk on wide upper metal, and a larger partition
+   * - Sixth pass of the top, ECO started again
+     - atu_top
+     - ECO, first round's second route (stopped for the seventh pass's route)
+     - -61.0 (ECO, routed, func SS, as before)
+     - -
+     - +25.3 (ECO, routed, func SS)
+     - -
+     - -
+     - -
+     - Seventh pass: the top's ECO a round a stage
+   * - Grid trial of the top
+     - atu_top
+     - static drop on the fifth pass's placed top, grid built again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Seventh pass: the top's M8 mesh at half the pitch
+   * - Seventh pass of the top
+     - atu_top
+     - global route (detailed route running)
+     - -138.5 before repair, 0.0 after (global route)
+     - -9,039.4 before repair, 0 after (global route)
+     - +10.0 after repair (global route)
+     - 0
+     - -
+     - -
+     - Seventh pass: the top's M8 mesh at half the pitch

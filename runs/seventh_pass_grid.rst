@@ -101,3 +101,27 @@ Changes
 The change reruns every stage of the top, which reads the configuration;
 the partition is unchanged. The seventh pass's top had not been built when
 this record was written.
+
+The seventh pass's top to global route
+--------------------------------------
+
+``make grt-atu_top`` on this change, in a build folder of its own that
+holds a copy of the sixth pass's partition (every partition stage and view
+skipped as unchanged): synthesis, floorplan, grid (1.0 min; both nets'
+shapes connected), scan, placement and stitching gave the same chains as
+the sixth pass (chain 7 of 741 flops ending at ``scan_lockup7``); the clock
+tree took 17.8 min and global routing 24.2 min. The global route's lines
+against the sixth pass's (``logs/grt.log``):
+
+.. code-block:: text
+
+   pass    usage   overflow  WNS before repair  TNS before repair  WNS after  hold after
+   sixth   7.08%   0 / 0 / 0      -112.6 ps        -4,498.7 ps       -9.1 ps    +10.0 ps
+   seventh 7.14%   0 / 0 / 0      -138.5 ps        -9,039.4 ps        0.0 ps    +10.0 ps
+
+   route: core_clk registers at 370.7 ps at SS, target 372.4 ps, chain of 1 buffers, change +0
+   route: fabric_clk registers at 379.6 ps at SS, target 370.7 ps, chain of 6 buffers, change +0
+
+The doubled stacks took 0.06 points of routing usage and left no
+overflow, and timing after the stage's repair was met on global-route
+wires, so detailed routing was started on it.
