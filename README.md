@@ -33,11 +33,19 @@ pass-through register in shift mode at FF. Still open at the top:
 - five of the own clock targets: the top's insertion of 401.9 ps (core_clk)
   against 350, and scan_clk skew.
 
-The sixth pass takes these on: a larger partition for 58%, the top's clock
-trunk on wide M6 and M7 wire, the fabric_clk mux on the centre line, and an
-ECO slew margin (Sixth pass: the top's clock trunk on wide upper metal, and
-a larger partition). Its top was in its ECO stage when this work landed,
-with no finished database yet. Each miss stands in `signoff/pending`
+The sixth pass took on the partition's utilization and the top's clocks:
+a larger partition for 58%, the top's clock trunk on wide M6 and M7 wire,
+the fabric_clk mux on the centre line, and an ECO slew margin (Sixth pass:
+the top's clock trunk on wide upper metal, and a larger partition). Its top
+reached the ECO stage in two sessions and was stopped in it both times, the
+second time to give the machine to the seventh pass. The seventh pass keeps
+the sixth pass's partition and changes the top's grid: the M8 mesh at half
+the pitch, where a grid trial of the project's own read VSS 1.12% and VDD
+1.19% against 2.44% and 2.02% as built (Seventh pass: the top's M8 mesh at
+half the pitch); and the top's ECO runs one round a stage, so that a
+stopped session keeps its finished rounds (Seventh pass: the top's ECO a
+round a stage). Its top was routed globally with no overflow and setup met
+after repair, and was in detailed routing when this work landed. Each miss stands in `signoff/pending`
 with its figure. The top's figures in the table below are from the fifth
 pass unless the row names another run. The RTL is frozen at commit
 de7a270 (moated-ATU plan, section RTL freeze).
@@ -75,7 +83,7 @@ run.
 | Insertion within a level | 350 ps | partition at TT, latest register, fifth pass: pclk 226.9, core_clk 152.3, scan_clk 271.4 ps; top at TT on the fifth pass: core_clk 401.9, fabric_clk 423.3, scan_clk 584.2 ps, whose trees are delayed to meet the partitions' registers | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Top pin to partition registers | 595 ps | at TT on the fifth pass: core_clk 434.9, pclk 238.7 to 239.4, scan_clk 559.9 ps | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Skew across the hierarchy | 100 ps | at TT on the fifth pass: core_clk 91.0, fabric_clk 69.3, pclk 37.4, scan_clk 124.2 ps | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
-| Static IR drop | 3% a rail (1% partition, 2% top) | partition 0.20% (sixth pass); top on the fifth pass: VSS 2.344% (VDD not judged: its session was stopped to keep the machine's memory); third pass VDD 2.362%, VSS 1.99% | `signoff run` on the partition (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition); `signoff run --only layout` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
+| Static IR drop | 3% a rail (1% partition, 2% top) | partition 0.20% (sixth pass); top on the fifth pass: VSS 2.344% (VDD not judged: its session was stopped to keep the machine's memory); third pass VDD 2.362%, VSS 1.99%; the project's own grid trial (not sign-off) on the seventh pass's mesh: VSS 1.12%, VDD 1.19% | `signoff run` on the partition (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition); `signoff run --only layout` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks); `flow/trials/top_grid_ir.tcl` (Seventh pass: the top's M8 mesh at half the pitch) |
 | DRC, LVS | clean | partition passes; top on the fifth pass: the DRC deck finds nothing on the 488 windows that sign-off draws of 2,436, and LVS passes (7 of 7) | `signoff run` on the partition (Fifth pass: the top's grid rules, clock leaves and ECO parasitics); `signoff run --only drc` and `--only drc,lvs` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks; Fifth pass, continued: the top's ECO held from functional paths) |
 
 ## Using the repository
