@@ -341,7 +341,7 @@ in this folder, named in the last column by title.
      - Seventh pass: the top's M8 mesh at half the pitch
    * - Seventh pass of the top
      - atu_top
-     - global route (detailed route running)
+     - detailed route, fifth iteration (87 violations left) when this work landed
      - -138.5 before repair, 0.0 after (global route)
      - -9,039.4 before repair, 0 after (global route)
      - +10.0 after repair (global route)

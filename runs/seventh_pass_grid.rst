@@ -125,3 +125,21 @@ against the sixth pass's (``logs/grt.log``):
 The doubled stacks took 0.06 points of routing usage and left no
 overflow, and timing after the stage's repair was met on global-route
 wires, so detailed routing was started on it.
+
+Detailed route
+--------------
+
+``make route-atu_top`` (seven threads) on the global-routed top. Its
+detailed router's counts against the sixth pass's, iteration by iteration
+(``logs/route.log``):
+
+.. code-block:: text
+
+   iteration        0th     1st    2nd   3rd   4th
+   sixth pass     16,062   2,224  1,363   112     7
+   seventh pass   16,696   2,211  1,383   237    87
+
+The seventh pass's route was in its fifth iteration, with 87 violations
+left, when this record was written, about 2 h 15 min after the stage
+began; the sixth pass's route had ended with 0 violations after 133.8 min.
+Its result is not known here.
