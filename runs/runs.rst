@@ -341,11 +341,11 @@ in this folder, named in the last column by title.
      - Seventh pass: the top's M8 mesh at half the pitch
    * - Seventh pass of the top
      - atu_top
-     - detailed route, fifth iteration (87 violations left) when this work landed
+     - detailed route (0 violations, 0 antenna, 148.9 min)
      - -138.5 before repair, 0.0 after (global route)
      - -9,039.4 before repair, 0 after (global route)
      - +10.0 after repair (global route)
      - 0
-     - -
+     - 0 (detailed route)
      - -
      - Seventh pass: the top's M8 mesh at half the pitch

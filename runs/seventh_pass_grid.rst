@@ -129,17 +129,24 @@ wires, so detailed routing was started on it.
 Detailed route
 --------------
 
-``make route-atu_top`` (seven threads) on the global-routed top. Its
-detailed router's counts against the sixth pass's, iteration by iteration
-(``logs/route.log``):
+``make route-atu_top`` (seven threads) on the global-routed top took
+148.9 min (the sixth pass's: 133.8), 125.5 min of it in the detailed
+router, at a peak of 23.1 GB. The router's violation counts against the
+sixth pass's, iteration by iteration (``logs/route.log``):
 
 .. code-block:: text
 
-   iteration        0th     1st    2nd   3rd   4th
-   sixth pass     16,062   2,224  1,363   112     7
-   seventh pass   16,696   2,211  1,383   237    87
+   iteration        0th     1st    2nd   3rd   4th   5th   6th   7th
+   sixth pass     16,062   2,224  1,363   112     7     4     4     0
+   seventh pass   16,696   2,211  1,383   237    87     1     1     0
 
-The seventh pass's route was in its fifth iteration, with 87 violations
-left, when this record was written, about 2 h 15 min after the stage
-began; the sixth pass's route had ended with 0 violations after 133.8 min.
-Its result is not known here.
+   route: 0 nets break an antenna rule after detailed routing
+
+The routed top, with the partitions along the north and the SRAM band
+along the south:
+
+.. image:: pictures/top_route_seventh.png
+   :width: 100%
+
+The next stages, the ECO's rounds, finish and GDS, had not run when this
+record was written.

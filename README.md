@@ -45,8 +45,8 @@ the pitch, where a grid trial of the project's own read VSS 1.12% and VDD
 half the pitch); and the top's ECO runs one round a stage, so that a
 stopped session keeps its finished rounds (Seventh pass: the top's ECO a
 round a stage). Its top was routed globally with no overflow and setup met
-after repair, and was in detailed routing (87 violations left in its
-fifth iteration) when this work landed. Each miss stands in `signoff/pending`
+after repair, and routed in detail with no violation; its ECO had not
+started when this work landed. Each miss stands in `signoff/pending`
 with its figure. The top's figures in the table below are from the fifth
 pass unless the row names another run. The RTL is frozen at commit
 de7a270 (moated-ATU plan, section RTL freeze).
