@@ -42,7 +42,8 @@ transport pipe must run on the same clock.
 
 Every clock must run while its reset is asserted, and every reset must be
 held low for at least 32 ns, as the moated-ATU interface, section Clocks and
-resets, requires. Assertion reaches the logic on the second edge of its clock
+resets, requires. A stopped ``pclk<k>`` holds every invalidation completion
+until it runs again. Assertion reaches the logic on the second edge of its clock
 after the pin falls, and release on the fourth edge after the pin rises. A
 crossing between two domains clears its pointers only after 8 cycles of each
 side's clock in reset.

@@ -325,9 +325,9 @@ Where requests meet
      - This happens only when the host changes a page's size without
        invalidating the old mapping. The status is still checked, but the
        physical address and page size returned are undefined.
-   * - A walk that ends in ``PAGE_FAULT``
-     - Upper-level entries read before the fault may be cached in the walk
-       cache. After ``BUS_ERROR`` nothing is cached.
+   * - A walk that ends in ``PAGE_FAULT`` or ``BUS_ERROR``
+     - Upper-level entries read before the failing read may stay in the walk
+       cache. The failing entry and the leaf are not cached.
    * - A cached key binding or L2 TLB entry
      - It is used without a new check against ``KEY_COUNT`` or
        ``PASID_COUNT``. Every walk, including one that starts from a
@@ -377,7 +377,9 @@ while the logic behind it is in reset.
        request in it is lost without a response. ``port<k>_req_ready`` is
        low. Other ports and the top keep running. A fill for a miss that
        partition k had outstanding is discarded, and an invalidation that it
-       had taken is acknowledged on its behalf.
+       had taken is acknowledged on its behalf. A response formed before the
+       reset can still be taken on the first three ``pclk<k>`` edges after
+       the pin falls.
    * - ``core_rst_n``
      - The top and every partition's core side are reset. Every partition
        purges its key cache and micro-TLB and holds ``req_ready`` low until
@@ -390,7 +392,9 @@ while the logic behind it is in reset.
    * - ``fabric_rst_n``
      - The AHB registers return to their reset values, so ``CTRL.enable``
        is 0 and every miss is answered with ``DISABLED``. Cached entries stay
-       valid. A transfer in the first cycle after release is taken.
+       valid. A transfer in the first cycle after release is taken. It is
+       the slave's HRESETn, so the AHB-Lite master and interconnect must be
+       reset with it and offer no transfer while it is low.
 
 Top ports
 ---------
@@ -574,25 +578,27 @@ transfer has no wait state, except the first data phase after
      - ``MISS_COUNT``
      - RO
      - 0
-     - Misses granted by the arbiter, wrapping
+     - Misses granted by the arbiter, bits 31:0, wrapping
    * - 0x24
      - ``READ_COUNT``
      - RO
      - 0
-     - AXI reads issued, wrapping
+     - AXI reads issued, bits 31:0, wrapping
    * - 0x28
      - ``FAULT_COUNT``
      - RO
      - 0
-     - Fills sent with a status other than OK, wrapping
+     - Fills sent with a status other than OK, bits 31:0, wrapping
    * - 0x2C
      - ``INV_COUNT``
      - RO
      - 0
-     - Completions returned, wrapping
+     - Completions returned, bits 31:0, wrapping
 
 The counters are cleared by ``core_rst_n`` and not by ``fabric_rst_n``. A
-fault fill that a partition discards is still counted in ``FAULT_COUNT``.
+read of ``STATUS`` or of a counter returns its value at the edge that ends
+the address phase. A fault fill that a partition discards is still counted in
+``FAULT_COUNT``.
 Reserved bits read as zero.
 
 Partition ports

@@ -183,9 +183,11 @@ page size, frame number and the combined R/W and U/S rights. Its match and
 select fill S2 on their own, because a fill written at the end of cycle t
 must be seen by the lookup in cycle t+1.
 
-A fill writes the lowest-numbered invalid entry, else the entry of a
-round-robin pointer that advances only when it is used. Payload registers
-have no reset. Valid bits, pointers and control flops reset synchronously.
+A fill of the key cache or of the micro-TLB writes its lowest-numbered
+invalid entry, else the entry of a round-robin pointer that advances only when
+it is used. Payload registers have no reset. Valid bits, pointers and control
+flops reset synchronously with ``prst_n``. ``core_rst_n`` and invalidations
+clear only the valid bits.
 
 S2 checks a request in the order of the moated-ATU interface, section
 Status codes, and S3 returns the first status that applies. Every access
