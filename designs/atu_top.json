@@ -161,7 +161,8 @@
       "+test=backpressure",
       "+test=inv_stream",
       "+test=inv_stall",
-      "+test=regs"
+      "+test=regs",
+      "+test=page_size_change"
     ]
   },
   "spec": "doc/plan.rst",

@@ -322,9 +322,10 @@ Where requests meet
        must invalidate what a change of ``KEY_BASE``, ``KEY_COUNT``,
        ``PASID_BASE`` or ``PASID_COUNT`` affects.
    * - Two micro-TLB entries that match one address
-     - This happens only when the host changes a page's size without
-       invalidating the old mapping. The status is still checked, but the
-       physical address and page size returned are undefined.
+     - This never happens. A micro-TLB fill clears every entry of its PASID
+       that its page overlaps. When the host changes a page's size without
+       invalidating the old mapping, lookups after the fill are answered,
+       status included, from the new translation alone.
    * - A walk that ends in ``PAGE_FAULT`` or ``BUS_ERROR``
      - Upper-level entries read before the failing read may stay in the walk
        cache. The failing entry and the leaf are not cached.

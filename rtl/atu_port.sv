@@ -77,7 +77,7 @@ module atu_port #(
   logic [63:0]  key_base;
   logic [63:0]  key_length;
   logic         key_write;
-  logic         key_clear_select;
+  logic         clear_select;
   logic         key_clear;
   logic [23:0]  clear_key_index;
 
@@ -231,7 +231,7 @@ module atu_port #(
     .write_rights   (port_fill_data[55:52]),
     .write_base     (port_fill_data[119:56]),
     .write_length   (port_fill_data[183:120]),
-    .clear_select   (key_clear_select),
+    .clear_select   (clear_select),
     .clear_enable   (key_clear),
     .clear_index    (clear_key_index),
     .purge          (purge)
@@ -301,6 +301,7 @@ module atu_port #(
     .write_frame     (port_fill_data[97:58]),
     .write_writable  (port_fill_data[98]),
     .write_user      (port_fill_data[99]),
+    .clear_select    (clear_select),
     .clear_enable    (tlb_clear),
     .clear_by_range  (tlb_clear_by_range),
     .clear_pasid     (clear_pasid),
@@ -351,7 +352,7 @@ module atu_port #(
     .inject             (inject),
     .inject_status      (inject_status),
     .key_write          (key_write),
-    .key_clear_select   (key_clear_select),
+    .clear_select   (clear_select),
     .key_clear          (key_clear),
     .clear_key_index    (clear_key_index),
     .tlb_write          (tlb_write),

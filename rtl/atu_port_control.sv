@@ -31,7 +31,7 @@ module atu_port_control (
   output logic [3:0]   inject_status,
 
   output logic         key_write,
-  output logic         key_clear_select,
+  output logic         clear_select,
   output logic         key_clear,
   output logic [23:0]  clear_key_index,
   output logic         tlb_write,
@@ -207,7 +207,7 @@ module atu_port_control (
     end
   end
 
-  assign key_clear_select = invalidating;
+  assign clear_select = invalidating;
   assign key_clear = purge_step && (clear_kind == KIND_KEY);
   assign tlb_clear = purge_step && (clear_kind != KIND_KEY);
   assign tlb_clear_by_range = clear_kind == KIND_RANGE;

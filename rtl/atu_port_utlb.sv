@@ -23,6 +23,7 @@ module atu_port_utlb #(
   input  logic        write_writable,
   input  logic        write_user,
 
+  input  logic        clear_select,
   input  logic        clear_enable,
   input  logic        clear_by_range,
   input  logic [19:0] clear_pasid,
@@ -42,6 +43,11 @@ module atu_port_utlb #(
   logic [ENTRIES-1:0]      write_select;
   logic [POINTER_BITS-1:0] replace_pointer;
   logic [35:0]             range_mask;
+  logic [19:0]             compare_pasid;
+  logic [35:0]             compare_page;
+  logic [5:0]              compare_order;
+  logic                    compare_by_range;
+  logic [5:0]              write_order;
 
   logic [19:0] entry_pasid    [ENTRIES];
   logic [35:0] entry_page     [ENTRIES];
@@ -50,9 +56,19 @@ module atu_port_utlb #(
   logic        entry_writable [ENTRIES];
   logic        entry_user     [ENTRIES];
 
-  // Mark the page bits that the invalidated range fixes
+  // Compare the descriptor while an invalidation is in progress, else the
+  // fill's page, so that a fill clears every entry of its PASID that its page
+  // overlaps and no two entries ever match one address. A fill is never
+  // written while an invalidation is in progress.
+  assign write_order = write_size[1] ? 6'd18 : (write_size[0] ? 6'd9 : 6'd0);
+  assign compare_pasid = clear_select ? clear_pasid : write_pasid;
+  assign compare_page = clear_select ? clear_page : write_page;
+  assign compare_order = clear_select ? clear_order : write_order;
+  assign compare_by_range = !clear_select || clear_by_range;
+
+  // Mark the page bits that the compared range fixes
   for (genvar b = 0; b < 36; b++) begin : g_range_mask
-    assign range_mask[b] = clear_order <= 6'(b);
+    assign range_mask[b] = compare_order <= 6'(b);
   end
 
   // Match every entry on its whole page
@@ -71,13 +87,13 @@ module atu_port_utlb #(
                    && (entry_pasid[i] == lookup_pasid)
                    && (((entry_page[i] ^ lookup_page) & page_mask) == '0);
 
-    assign page_difference = entry_page[i] ^ clear_page;
+    assign page_difference = entry_page[i] ^ compare_page;
     assign clear_page_overlap = (page_difference & page_mask & range_mask) == '0;
-    assign clear_match[i] = (entry_pasid[i] == clear_pasid)
-                         && (!clear_by_range || clear_page_overlap);
+    assign clear_match[i] = (entry_pasid[i] == compare_pasid)
+                         && (!compare_by_range || clear_page_overlap);
   end
 
-  // Select the hit entry
+  // Select the hit entry, of which there is at most one
   always_comb begin
     lookup_frame = '0;
     lookup_size = '0;
@@ -111,12 +127,14 @@ module atu_port_utlb #(
     end
   end
 
-  // Update the valid bits
+  // Update the valid bits: an invalidation or a fill clears its matches, and
+  // the fill then sets its victim
   always_ff @(posedge clock) begin
     if (!reset_n || purge) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~({ENTRIES{clear_enable}} & clear_match)) | write_select;
+      valid <= (valid & ~({ENTRIES{clear_enable || write_enable}} & clear_match))
+             | write_select;
     end
   end
 

@@ -354,6 +354,7 @@ package atu_tb_scenario_pkg;
       request_t r;
       bring_up();
       utlb_sweep();
+      key_cache_replacement();
       axi_latency_min = 4;
       axi_latency_max = 20;
       for (int k = 0; k < PORTS; k++)
@@ -604,6 +605,72 @@ package atu_tb_scenario_pkg;
       r.op = 2'($urandom);
       return r;
     endfunction
+
+    // key cache replacement order on every port
+    // A port reset clears the round-robin pointer as well as the entries, so
+    // the first eight keys fill entries 0 to 7, and fills into the full cache
+    // then replace entries 0, 1, 2 and on, wrapping after 7. Each round fills
+    // one more key, invalidates it to free that entry again, and asks for
+    // every key once, alone on its port. Only the key whose entry was replaced
+    // misses, and it refills the freed entry, so the pointer moves once a round.
+    localparam int KEY_CACHE_ENTRIES = 8;
+    localparam int KEY_CACHE_ROUNDS = 10;
+    localparam int KEY_CACHE_INDEX = 'h320;
+
+    static task automatic key_cache_replacement();
+      binding_t    keys [KEY_CACHE_ENTRIES];
+      binding_t    extra;
+      logic [31:0] misses_before;
+      logic [31:0] misses_after;
+      int          victim;
+      int          missed [PORTS][$];
+      $display("workload: key cache replacement order");
+      for (int i = 0; i < KEY_CACHE_ENTRIES; i++)
+        keys[i] = bindings[add_binding(KEY_CACHE_INDEX + i, 8'hC0 + i, PASID_A, REGION_SMALL, 128 * 4096, 4'hF)];
+      extra = bindings[add_binding(KEY_CACHE_INDEX + KEY_CACHE_ENTRIES, 8'hC8, PASID_A, REGION_SMALL, 128 * 4096, 4'hF)];
+
+      // reset each port, then fill its entries in order
+      for (int k = 0; k < PORTS; k++)
+        port_reset_pulse(k, 30, request_on_page(keys[0], k, 0));
+      for (int k = 0; k < PORTS; k++)
+        for (int i = 1; i < KEY_CACHE_ENTRIES; i++)
+          send(k, request_on_page(keys[i], k, 0));
+      wait_idle("key cache fill");
+
+      for (int round = 0; round < KEY_CACHE_ROUNDS; round++) begin
+        victim = round % KEY_CACHE_ENTRIES;
+        $display("workload: key cache round %0d, entry %0d to be replaced", round, victim);
+
+        // replace one entry on every port, then free it again
+        reg_read(REG_MISS_COUNT, misses_before);
+        for (int k = 0; k < PORTS; k++)
+          send(k, request_on_page(extra, k, 0));
+        wait_idle("key cache replacement fill");
+        invalidate(make_desc(INV_KEY, 0, 0, 0, extra.index));
+
+        // ask for each key once, expecting a miss on the victim alone
+        for (int k = 0; k < PORTS; k++)
+          missed[k].delete();
+        for (int i = 0; i < KEY_CACHE_ENTRIES; i++) begin
+          clear_window();
+          for (int k = 0; k < PORTS; k++)
+            send(k, request_on_page(keys[i], k, 0), FLAG_WINDOW);
+          wait_idle("key cache replacement probe");
+          for (int k = 0; k < PORTS; k++)
+            if (window_worst_latency[k] != 4)
+              missed[k].push_back(i);
+        end
+        reg_read(REG_MISS_COUNT, misses_after);
+        for (int k = 0; k < PORTS; k++)
+          if (missed[k].size() != 1 || missed[k][0] != victim)
+            fail($sformatf("key cache replacement round %0d on port %0d: entries %p missed, expected entry %0d alone",
+                           round, k, missed[k], victim));
+        if (misses_after - misses_before != 2 * PORTS)
+          fail($sformatf("key cache replacement round %0d: MISS_COUNT moved by %0d, expected two a port",
+                         round, misses_after - misses_before));
+      end
+      clear_window();
+    endtask
 
     // eight ports missing on fresh pages under slow reads keep every walk slot reading
     localparam logic [63:0] REGION_BURST = 64'h0000_0033_0000_0000;
@@ -2235,6 +2302,158 @@ package atu_tb_scenario_pkg;
           fail($sformatf("port %0d answered %0d of 5 requests in scan capture", k, responses[k] - answered[k]));
     endtask
 
+    // a page size changed by the host without a descriptor
+    // Each port caches pages under a page table or page directory, a range
+    // descriptor elsewhere then empties the walk cache, and the entry above
+    // them is rewritten as one large page. A walk of a fresh page of the
+    // region fills the large page beside the old entries, and each old page
+    // must then answer with its old or its new translation, never a mix.
+    localparam int PASID_RESIZE = 'h1D4;
+    localparam int RESIZE_KEY = 240;
+    localparam logic [63:0] REGION_RESIZE_2M = 64'h0000_4353_0000_0000;
+    localparam logic [63:0] REGION_RESIZE_1G = 64'h0000_4354_0000_0000;
+    localparam logic [63:0] REGION_RESIZE_ELSEWHERE = 64'h0000_4355_0000_0000;
+
+    static task automatic test_page_size_change();
+      int key;
+      bring_up();
+      set_pasid(PASID_RESIZE, 1);
+      key = add_binding(RESIZE_KEY, 8'hE4, PASID_RESIZE, 0, 64'hFFFF_FFFF_FFFF_FFFF, 4'hF);
+      resize_round(bindings[key], 1, REGION_RESIZE_2M);
+      resize_round(bindings[key], 2, REGION_RESIZE_1G);
+    endtask
+
+    // Draw the large page's frame so that it and each old frame under it have
+    // a bit that the other lacks, so that no merge of the two can pass for either.
+    static function automatic logic [39:0] resize_frame(int size, response_t every_old_answer [$]);
+      logic [39:0]     frame;
+      longint unsigned old_top;
+      longint unsigned new_top;
+      bit              apart;
+      do begin
+        frame = random_frame();
+        apart = 1;
+        foreach (every_old_answer[i]) begin
+          old_top = 64'(every_old_answer[i].pa) >> (12 + 9 * size);
+          new_top = 64'({frame, 12'h000}) >> (12 + 9 * size);
+          if ((old_top & ~new_top) == 0 || (new_top & ~old_top) == 0)
+            apart = 0;
+        end
+      end while (!apart);
+      return frame;
+    endfunction
+
+    static task automatic resize_round(binding_t b, int size, longint unsigned region);
+      request_t        cached [PORTS][$];
+      response_t       old_answer [PORTS][$];
+      response_t       every_old_answer [$];
+      request_t        fresh [PORTS];
+      response_t       after;
+      response_t       got;
+      logic [127:0]    desc;
+      change_c         c;
+      string           name;
+      string           kinds;
+      int              old_count;
+      int              new_count;
+      name = (size == 1) ? "2 MiB" : "1 GiB";
+
+      // old mappings and fresh pages
+      if (size == 1) begin
+        map_range(PASID_RESIZE, region, 16, 0);
+        for (int k = 0; k < PORTS; k++) begin
+          cached[k].push_back(make_request(b.index, b.variant, region + 64'h1000 * (4 + k) + 64'h740, 64, 1));
+          fresh[k] = make_request(b.index, b.variant, region + 64'h1000 * ((12 + k) % 16) + 64'h740, 64, 1);
+        end
+      end else begin
+        map_page(PASID_RESIZE, region, 1, random_frame(), 1, 1);
+        map_range(PASID_RESIZE, region + 64'h20_0000, 16, 0);
+        for (int k = 0; k < PORTS; k++) begin
+          cached[k].push_back(make_request(b.index, b.variant, region + 64'h20_0000 + 64'h1000 * (4 + k) + 64'h740, 64, 1));
+          cached[k].push_back(make_request(b.index, b.variant, region + 64'h3_0000 * k + 64'h1740, 64, 1));
+          fresh[k] = make_request(b.index, b.variant, region + 64'h1000_0000 + 64'h20_0000 * k + 64'h740, 64, 1);
+        end
+      end
+
+      // cache the old pages on every port
+      $display("page_size_change: %s, caching %0d old pages on every port", name, cached[0].size());
+      for (int i = 0; i < cached[0].size(); i++) begin
+        for (int k = 0; k < PORTS; k++)
+          send(k, cached[k][i]);
+        wait_idle("page_size_change old pages");
+        for (int k = 0; k < PORTS; k++) begin
+          got = last_response[k];
+          if (got.status != ST_OK || got.page_size >= 2'(size))
+            fail($sformatf("page_size_change: port %0d answered %s for an old page of the %s region",
+                           k, show_response(got), name));
+          old_answer[k].push_back(got);
+          every_old_answer.push_back(got);
+        end
+      end
+
+      // empty the walk cache with a range elsewhere
+      invalidate(make_desc(INV_RANGE, 0, PASID_RESIZE, REGION_RESIZE_ELSEWHERE, 0));
+
+      // rewrite the entry above the old pages, holding its descriptor back
+      desc = make_desc(INV_RANGE, 9 * size, PASID_RESIZE, region, 0);
+      c = open_change(int'(desc[31:16]));
+      change_word(c, entry_addr(PASID_RESIZE, region, size), leaf_entry(size, resize_frame(size, every_old_answer), 1, 1));
+      $display("page_size_change: %s page written over the region, descriptor %04h held back", name, desc[31:16]);
+
+      // a fresh page walks the new entry
+      for (int k = 0; k < PORTS; k++)
+        send(k, fresh[k]);
+      wait_idle("page_size_change fresh page");
+      for (int k = 0; k < PORTS; k++) begin
+        after = reference(fresh[k], 0);
+        if (last_response[k] != after || after.page_size != 2'(size))
+          fail($sformatf("page_size_change: port %0d answered %s for a fresh page, not the new %s page %s",
+                         k, show_response(last_response[k]), name, show_response(after)));
+      end
+
+      // old pages after the rewrite
+      // The port agent judges each answer against memory with and without the
+      // rewrite, as one answer of status, address and size. The large page's
+      // fill has cleared the old entries, so an old answer fails here too.
+      // The second pass follows a refill of the large page.
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < cached[0].size(); i++) begin
+          for (int k = 0; k < PORTS; k++) begin
+            if (pass == 0)
+              $display("page_size_change: port %0d %s may give %s or %s", k, show_request(cached[k][i]),
+                       show_response(old_answer[k][i]), show_response(reference(cached[k][i], 0)));
+            send(k, cached[k][i]);
+          end
+          wait_idle("page_size_change old pages after the rewrite");
+          kinds = "";
+          for (int k = 0; k < PORTS; k++) begin
+            if (last_response[k] == old_answer[k][i]) begin
+              kinds = {kinds, " old"};
+              old_count++;
+              fail($sformatf("page_size_change: port %0d answered %s from its old entry after the %s page's fill",
+                             k, show_response(last_response[k]), name));
+            end else begin
+              kinds = {kinds, " new"};
+              new_count++;
+            end
+          end
+          $display("page_size_change: %s pass %0d old page %0d, ports 0 to %0d:%s", name, pass, i, PORTS - 1, kinds);
+        end
+        for (int k = 0; k < PORTS; k++)
+          send(k, fresh[k]);
+        wait_idle("page_size_change fresh page again");
+      end
+      $display("page_size_change: %s, %0d old and %0d new translations", name, old_count, new_count);
+
+      // old pages after the descriptor, new tables only
+      invalidate(desc);
+      for (int i = 0; i < cached[0].size(); i++)
+        for (int k = 0; k < PORTS; k++)
+          send(k, cached[k][i]);
+      wait_idle("page_size_change after the descriptor");
+      $display("page_size_change: %s, descriptor %04h completed, old pages answered from the new tables", name, desc[31:16]);
+    endtask
+
     // whole run: the test, then drain and the counters
     static task automatic run(string test_name);
       case (test_name)
@@ -2248,6 +2467,7 @@ package atu_tb_scenario_pkg;
         "inv_stream": test_inv_stream();
         "inv_stall": test_inv_stall();
         "regs": test_regs();
+        "page_size_change": test_page_size_change();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       wait_idle("end of run");
