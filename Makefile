@@ -15,6 +15,7 @@ include flow/Makefile.scan
 include flow/Makefile.route
 include model/model.mk
 include flow/Makefile.topback
+include flow/Makefile.handoff
 include scripts/checks.mk
 
 # Reference model
@@ -43,7 +44,7 @@ check-floorplan-ci: stitch-atu_port
 # The function checks and the flow share the machine: seven cores each
 ci-flow: stitch-atu_port synth-atu_top early-ci check-floorplan-ci
 
-ci: test-model
+ci: test-model handoff-check-case
 	$(MAKE) -j 2 --output-sync=target bench-ci ci-flow THREADS=7 SIGNOFF_CORES=7
 
 clean:
@@ -64,13 +65,14 @@ signoff: signoff-build
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-# Hand-off views of each level under build/handoff
-HANDOFF := $(BUILD)/handoff
-views: signoff-build views-atu_top
+# Hand-off views of each level under build/handoff, with constraints resolved
+# for each mode and corner (flow/Makefile.handoff)
+views: signoff-build views-atu_top handoff-sdc
 	mkdir -p $(HANDOFF)/atu_port $(HANDOFF)/atu_top
 	cp $(BUILD)/atu_port/final.gds $(BUILD)/atu_port/final.v $(BUILD)/atu_port/final.spef $(HANDOFF)/atu_port/
-	cp $(ROUTED_VIEWS)/atu_port.lef $(ROUTED_VIEWS)/atu_port_*.lib $(HANDOFF)/atu_port/
-	cp $(atu_port_SDC) $(HANDOFF)/atu_port/
+	cp $(ROUTED_VIEWS)/atu_port.lef $(ROUTED_VIEWS)/atu_port_slow.lib $(ROUTED_VIEWS)/atu_port_typical.lib \
+	  $(ROUTED_VIEWS)/atu_port_fast.lib $(HANDOFF)/atu_port/
 	cp $(BUILD)/atu_top/final.gds $(BUILD)/atu_top/final.v $(BUILD)/atu_top/final.spef $(HANDOFF)/atu_top/
-	cp $(TOP_HANDOFF_VIEWS)/atu_top.lef $(TOP_HANDOFF_VIEWS)/atu_top_*.lib $(HANDOFF)/atu_top/
-	cp $(atu_top_SDC) $(HANDOFF)/atu_top/
+	cp $(TOP_HANDOFF_VIEWS)/atu_top.lef $(TOP_HANDOFF_VIEWS)/atu_top_slow.lib $(TOP_HANDOFF_VIEWS)/atu_top_typical.lib \
+	  $(TOP_HANDOFF_VIEWS)/atu_top_fast.lib $(HANDOFF)/atu_top/
+	$(MAKE) handoff-check

@@ -117,10 +117,18 @@ delay is 30 ps on every input.
 
 The port registers of link k lie in the partition ``u_port<k>``, behind
 its own ``pclk`` tree, so the link budgets count from their mean arrival, not
-from the edge at the ``pclk<k>`` pin. A timing view of the block that you
-build from its partitions' views must move the link delays by that mean,
-which the partition's view stage writes beside each view; the block's own
-constraints do so (moated-ATU partition port budgets, Port links at the top).
+from the edge at the ``pclk<k>`` pin.
+
+The hand-off gives each level's constraints as one file a mode and corner,
+``<level>_<mode>_<corner>.sdc``, for the modes ``func`` and ``shift`` and the
+corners ``slow``, ``typical`` and ``fast``. The functional mode holds
+``scan_mode`` and ``scan_en`` at 0 and the shift mode holds both at 1. Each
+file is plain SDC with every budget resolved for its corner. The top's link
+delays are already moved by the partition's mean ``pclk`` arrival at that
+corner, and the clock references name registers of the hand-off netlist. Load
+the file of the mode and corner that you time, with that corner's kit
+libraries and, at the top, the partition's hand-off Liberty of the same
+corner.
 
 Every handshake output comes from a flop, and no path runs from an input
 port to an output port, so no combinational loop can form through the block.

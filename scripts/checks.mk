@@ -58,3 +58,30 @@ OWN_CHECKS := xcheck scan-sim check-floorplan-final flat-timing clock-targets ce
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
+
+# The hand-off constraints of each level, mode and corner load and time the
+# hand-off netlist in sta with the kit's libraries and the hand-off files
+# alone. handoff-check-case runs the check on a plain SDC file, which must
+# pass, and on one that reads the environment and a helper script, which
+# must fail.
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff-check handoff-check-case
+handoff-check:
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    NETLIST=$(HANDOFF_DIR)/atu_port/final.v TOP=atu_port SPEF=$(HANDOFF_DIR)/atu_port/final.spef \
+	      SDC=$(HANDOFF_DIR)/atu_port/atu_port_$${mode}_$$corner.sdc CORNER=$$corner \
+	      sta -no_init -no_splash -exit scripts/handoff_check.tcl || status=1; \
+	    NETLIST=$(HANDOFF_DIR)/atu_top/final.v TOP=atu_top SPEF=$(HANDOFF_DIR)/atu_top/final.spef \
+	      VIEWS=$(HANDOFF_DIR)/atu_port SDC=$(HANDOFF_DIR)/atu_top/atu_top_$${mode}_$$corner.sdc CORNER=$$corner \
+	      sta -no_init -no_splash -exit scripts/handoff_check.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+handoff-check-case:
+	NETLIST=tests/cases/port_paths_bad.v TOP=port_paths_bad SDC=tests/cases/port_paths_bad.sdc CORNER=typical \
+	  sta -no_init -no_splash -exit scripts/handoff_check.tcl
+	! NETLIST=tests/cases/port_paths_bad.v TOP=port_paths_bad SDC=tests/cases/handoff_bad.sdc CORNER=typical \
+	  sta -no_init -no_splash -exit scripts/handoff_check.tcl

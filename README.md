@@ -91,11 +91,12 @@ run.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement and scan stitching, the top's synthesis, `signoff run --early` at both levels, and the floorplan and scan check |
+| `make ci` | The test command: reference model tests, the hand-off check's two cases, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement and scan stitching, the top's synthesis, `signoff run --early` at both levels, and the floorplan and scan check |
 | `make place` | Both levels through placement |
 | `make gds-atu_port`, `make gds-atu_top` | Each level through clock tree, routing, finish and GDS |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` at both levels and every own check |
-| `make views` | The hand-off views under `build/handoff`: GDS, LEF, Liberty (SS, TT and FF, each written in a session of its own), netlist, SPEF and SDC of each level; the top's Liberty carries the partitions' views of the same corner |
+| `make views` | The hand-off views under `build/handoff`: GDS, LEF, Liberty (SS, TT and FF, each written in a session of its own), netlist and SPEF of each level, and its constraints as one plain SDC file a mode and corner with every budget resolved (`flow/Makefile.handoff`); the top's Liberty carries the partitions' views of the same corner. It ends with `make handoff-check` |
+| `make handoff-check` | Loads each hand-off SDC file in `sta` with the hand-off netlist, SPEF and views and the kit's libraries alone, and fails on anything but plain SDC commands or on a load error; `make handoff-check-case` (in `make ci`) shows it passing a plain file and failing one that reads the environment and a helper script |
 | `make own-checks` | Flat timing, clock targets, cell targets, the port-to-port check, the four-state check and the scan shift simulation |
 | `make model` | The two Murphi models (outside CI, about three minutes) |
 | `make model-counterexamples` | Each model with one fixed rule turned off, expected to fail |
