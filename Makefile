@@ -44,7 +44,7 @@ check-floorplan-ci: stitch-atu_port
 # The function checks and the flow share the machine: seven cores each
 ci-flow: stitch-atu_port synth-atu_top early-ci check-floorplan-ci
 
-ci: test-model handoff-check-case
+ci: test-model handoff-check-case proof-walk-slot
 	$(MAKE) -j 2 --output-sync=target bench-ci ci-flow THREADS=7 SIGNOFF_CORES=7
 
 clean:

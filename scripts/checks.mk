@@ -85,3 +85,21 @@ handoff-check-case:
 	  sta -no_init -no_splash -exit scripts/handoff_check.tcl
 	! NETLIST=tests/cases/port_paths_bad.v TOP=port_paths_bad SDC=tests/cases/handoff_bad.sdc CORNER=typical \
 	  sta -no_init -no_splash -exit scripts/handoff_check.tcl
+
+# The top's mutant that gives a walk slot's address register the next-level
+# value on an error beat is equivalent to the design: a miter of the slot and
+# its mutant proves every output alike, the read address while a read is
+# offered. The always task compares the address in every cycle as well,
+# where the two differ, so it must fail.
+PROOF_DIR := build/proof/walk_slot_error_address
+.PHONY: proof-walk-slot
+proof-walk-slot:
+	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	sed 's/^module atu_top_walk_slot\b/module atu_top_walk_slot_original/' rtl/atu_top_walk_slot.sv > $(PROOF_DIR)/original.sv
+	sed -e 's/^module atu_top_walk_slot\b/module atu_top_walk_slot_mutant/' \
+	  -e 's/^\( *\)status <= STATUS_BUS_ERROR;/&\n\1if (miss_type != MISS_KEY \&\& !(!entry_present || table_level == TABLE_PML4 \&\& entry_ps))\n\1  address <= {entry_frame, next_index};/' \
+	  rtl/atu_top_walk_slot.sv > $(PROOF_DIR)/mutant.sv
+	cmp -s $(PROOF_DIR)/original.sv $(PROOF_DIR)/mutant.sv && { echo "proof: the mutant was not made"; exit 1; } || true
+	cp tests/cases/walk_slot_error_address/miter.sv tests/cases/walk_slot_error_address/miter.sby $(PROOF_DIR)/
+	cd $(PROOF_DIR) && sby -f miter.sby prove
+	cd $(PROOF_DIR) && ! sby -f miter.sby always

@@ -130,6 +130,8 @@ module atu_tb_axi
         rlast <= 1;
         if (rready) begin
           axi_read_returned[read_line_addr[current]] = core_edges + 1;
+          if (response[current] != 2'b00)
+            axi_error_responses[current]++;
           if (axi_hold_until.exists(read_line_addr[current])) begin
             axi_held_returned[read_line_addr[current]] = core_edges + 1;
             axi_hold_until.delete(read_line_addr[current]);

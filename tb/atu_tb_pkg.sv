@@ -159,6 +159,7 @@ package atu_tb_pkg;
   longint axi_reads;
   longint axi_reads_since_reset;
   int     axi_outstanding_peak;
+  int     axi_error_responses [4];
 
   // no read is issued before this core edge, and no response is seen in this window
   longint  axi_quiet_until_edge;

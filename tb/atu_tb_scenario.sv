@@ -1626,8 +1626,10 @@ package atu_tb_scenario_pkg;
     static task automatic test_pages_faults();
       longint unsigned block;
       longint unsigned entry;
+      longint unsigned error_pte_line;
       logic [63:0]     word;
       request_t        served;
+      int              errors_before [4];
       bring_up();
       axi_latency_min = 2;
       axi_latency_max = 12;
@@ -1743,7 +1745,24 @@ package atu_tb_scenario_pkg;
       // bus errors on the key table and on the walk
       fault_case("bus_error_key", make_request(90, 8'h90, REGION_SMALL, 4, 0), ST_BUS_ERROR, 1, 1);
       fault_case("bus_error_key_pair", make_request(91, 8'h91, REGION_SMALL, 4, 0), ST_BUS_ERROR, 1, 1);
+
+      // fail a PTE read in every walk slot
+      // The failing line is slowed so that the eight ports' walks occupy all
+      // four slots at once. The arbiter takes the lowest free slot, so with
+      // quick reads slot 3 could go unused.
+      error_pte_line = entry_addr(PASID_B, REGION_ERROR + 64'h3000, 0) & ~64'h3F;
+      slow_line[error_pte_line] = 200;
+      errors_before = axi_error_responses;
       fault_case("bus_error_pte", make_request(60, 8'h60, REGION_ERROR + 64'h3000, 4, 0), ST_BUS_ERROR, 2, 1);
+      slow_line.delete(error_pte_line);
+      $display("pages_faults: error responses to walk slots 0 to 3: %0d %0d %0d %0d",
+               axi_error_responses[0] - errors_before[0], axi_error_responses[1] - errors_before[1],
+               axi_error_responses[2] - errors_before[2], axi_error_responses[3] - errors_before[3]);
+      for (int slot = 0; slot < 4; slot++)
+        if (axi_error_responses[slot] == errors_before[slot])
+          fail($sformatf("bus_error_pte: walk slot %0d took no error response while every port waited on the failing line", slot));
+
+      // fail the PASID entry read
       map_page(PASID_H, 64'h0000_0300_0000_0000, 0, random_frame(), 1, 1);
       void'(add_binding(222, 8'h46, PASID_H, 64'h0000_0300_0000_0000, 64'h1000, 4'hF));
       error_line[pasid_entry_addr(PASID_H) & ~64'h3F] = 1;
