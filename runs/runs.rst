@@ -349,3 +349,13 @@ in this folder, named in the last column by title.
      - 0 (detailed route)
      - -
      - Seventh pass: the top's M8 mesh at half the pitch
+   * - Eighth pass of the partition (fill clears overlapping micro-TLB entries)
+     - atu_port
+     - GDS, sign-off (SIGNOFF PASS)
+     - +52.9
+     - 0
+     - +2.3 (shift, SS)
+     - 0
+     - 0 router; sign-off drc passes
+     - 4,804
+     - Eighth pass: micro-TLB fills clear the entries they overlap

@@ -1,0 +1,117 @@
+Eighth pass: micro-TLB fills clear the entries they overlap
+===========================================================
+
+The eighth pass lays both levels out again on the RTL in which a micro-TLB
+fill clears every valid entry of its PASID that its page overlaps. The build
+machine was replaced before it began, so every stage ran from the committed
+files into an empty build folder (``make signoff-build``, eight threads for
+the partition and seven for the top, side by side).
+
+The failing case
+----------------
+
+When the host rewrote a page directory entry as a 2 MiB page without a
+descriptor, a walk of a fresh page of the region filled the large page
+beside a cached 4 KiB entry, and a lookup of the old page matched both.
+The hit select ORs the matching entries, so the port answered with a
+physical address that neither translation maps. The bench run
+``page_size_change``, on the previous RTL:
+
+.. code-block:: text
+
+   port 3 got      status 0 pa 7bfffd5407740 size 1
+   port 3 expected status 0 pa 7b39f41007740 size 1
+   BENCH FAIL port 3 response mismatch at 1215182
+
+The old entry was 09c72955f1740 with size 0, so the answer is the OR of the
+two. Under a 1 GiB page the run read size code 3, which is no page size.
+The fill now drives the invalidation comparators with its own PASID, page
+and order, and clears what they match as it writes its victim. On this RTL
+every old page answers with the new large page once it has been filled, on
+all eight ports and at seeds 1 to 8.
+
+The bench's other new checks come from the mutation checks on this RTL. A
+key-cache replacement check in ``workload`` catches a partition mutant that
+stepped the round-robin pointer over odd entries. ``pages_faults`` now
+gives a bus error to a read of every walk slot. The top's new survivor
+(slot 3's address register on an error beat) was proved equivalent to the
+design by ``make proof-walk-slot``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sixth pass
+     - This pass
+   * - Bench runs, each level
+     - 10 of 10
+     - 11 of 11
+   * - Partition mutants, all / control
+     - 30 / 18
+     - 30 / 18
+   * - Top mutants, all / control
+     - 27 / 17
+     - 27 / 16 (the new survivor proved equivalent)
+
+Partition
+---------
+
+Synthesis gave 22,723 cells (22,438 on the sixth pass). Placement put
+4,428.4 um2 of cells in the 8,359 um2 core (53.5%, against 53.2% on the
+sixth pass), with setup at SS of +136.2 ps on pclk and +169.8 ps on
+core_clk. The new worst path at placement is the fill's clear, from the
+fill FIFO's word to a micro-TLB valid bit, on the one-period bound of the
+crossing (+116.4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth pass
+     - This pass
+   * - Clock tree stage
+     - -
+     - 2.9 min, 1,267 hold buffers
+   * - Global route
+     - 0 overflow
+     - 0 overflow, 38.8% usage, hold +10.0 ps after repair
+   * - Detailed route
+     - 11,973 to 0 in 7 passes, 2 h 54 min (rebuild)
+     - 10,947, 1,505, 1,098, 26, 4, 3, 3, 0 in 71 min; 0 antenna nets
+   * - ECO, first round
+     - setup +33.6 ps, hold +14.1 ps, two cells
+     - func setup +52.9 ps (SS), hold +4.9 ps (FF); shift hold +5.7 (SS), +4.9 ps (FF); nothing to repair
+   * - Finish report at SS, mean and spread
+     - -
+     - pclk 283.4 and 47.9 ps, core_clk 189.1 and 26.5 ps, scan_clk 345.4 and 56.6 ps
+
+``signoff run signoff/atu_port.toml -j 8 --record`` took 16 minutes beside
+the top's detailed routing:
+
+.. code-block:: text
+
+   SIGNOFF PASS atu_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup +52.9 ps (functional, SS, from the fill FIFO's read pointer to a
+micro-TLB entry's clock gate), hold +2.3 ps (shift, SS), IR drop 0.22% on
+VSS and 0.23% on VDD, port skew within 11.6 ps. ``make
+check-floorplan-final-atu_port`` reads 58.0% utilization and passes, and
+``make report-hold`` reads +11.9 ps in both modes at TT with 1,519 hold
+cells (2.46% of the cell area).
+
+.. image:: pictures/port_final_eighth.png
+
+The hand-off constraints of the finished partition, six files by mode and
+corner (``make handoff-sdc-atu_port-*``), each loaded in ``sta`` with the
+final netlist and SPEF and the kit's libraries alone (``scripts/handoff_check.tcl``):
+
+.. code-block:: text
+
+   func slow:    PASS 2 clocks, worst setup slack 52.9, worst hold slack 10.5
+   func typical: PASS 2 clocks, worst setup slack 175.7, worst hold slack 11.9
+   func fast:    PASS 2 clocks, worst setup slack 227.1, worst hold slack 4.9
+   shift slow:   PASS 1 clocks, worst setup slack 336.8, worst hold slack 13.6
+   shift typical: PASS 1 clocks, worst setup slack 353.4, worst hold slack 17.7
+   shift fast:   PASS 1 clocks, worst setup slack 362.4, worst hold slack 6.6
+
+These equal the ECO's own figures at SS and FF in each mode.
