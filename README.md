@@ -13,16 +13,25 @@ level before their completion returns. The block is built in ASAP7 at a
 
 ![Final top level of the fifth pass](runs/pictures/top_final_fifth.png)
 
-**Status: not signed off.** The partition of the sixth pass gives SIGNOFF
-PASS on its 66.3 x 132.6 um outline (setup +31.8 ps, hold +0.9 ps,
-utilization 57.6%). The last finished top is the fifth pass's. It was
-finished to GDS and passes these
-sign-off checks: slack (every mode and corner; worst setup +11.2 ps,
-functional at SS, and worst hold +6.3 ps, functional at FF), clocks,
-constrained, exceptions, DRC on the windows that sign-off draws, LVS,
-placement, grid and power. Flat timing across both levels meets setup
-everywhere (+2.6 ps, functional at SS) and misses hold by 0.1 ps at one
-pass-through register in shift mode at FF. Still open at the top:
+**Status: not signed off.** The RTL changed after the last finished top:
+a micro-TLB fill now clears every entry of its PASID that its page
+overlaps, because a page size changed by the host without a descriptor
+left two entries matching one address, and the port answered with the OR of
+both (commit 1a974dd, needed by the failing bench run `page_size_change`).
+The eighth pass lays both levels out again on that RTL, from an empty build
+folder. Its partition gives SIGNOFF PASS (setup +52.9 ps, hold +2.3 ps,
+utilization 58.0%; Eighth pass: micro-TLB fills clear the entries they
+overlap). Its top had reached detailed routing when this work landed, so no
+top on the current RTL is finished or signed off.
+
+The last finished top is the fifth pass's, on the RTL before the change. It
+passed these sign-off checks: slack (every mode and corner; worst setup
++11.2 ps, functional at SS, and worst hold +6.3 ps, functional at FF),
+clocks, constrained, exceptions, DRC on the windows that sign-off draws,
+LVS, placement, grid and power. Flat timing across both levels met setup
+everywhere (+2.6 ps, functional at SS) and missed hold by 0.1 ps at one
+pass-through register in shift mode at FF. Still open at the top from that
+pass:
 
 - one pin 1.1 ps over the slew limit at SS;
 - the static drop on VSS, 2.344% against 2% (VDD was not judged);
@@ -36,56 +45,54 @@ pass-through register in shift mode at FF. Still open at the top:
 The sixth pass took on the partition's utilization and the top's clocks:
 a larger partition for 58%, the top's clock trunk on wide M6 and M7 wire,
 the fabric_clk mux on the centre line, and an ECO slew margin (Sixth pass:
-the top's clock trunk on wide upper metal, and a larger partition). Its top
-reached the ECO stage in two sessions and was stopped in it both times, the
-second time to give the machine to the seventh pass. The seventh pass keeps
-the sixth pass's partition and changes the top's grid: the M8 mesh at half
-the pitch, where a grid trial of the project's own read VSS 1.12% and VDD
-1.19% against 2.44% and 2.02% as built (Seventh pass: the top's M8 mesh at
-half the pitch); and the top's ECO runs one round a stage, so that a
+the top's clock trunk on wide upper metal, and a larger partition). The
+seventh pass changed the top's grid: the M8 mesh at half the pitch, where a
+grid trial of the project's own read VSS 1.12% and VDD 1.19% against 2.44%
+and 2.02% as built (Seventh pass: the top's M8 mesh at half the pitch;
+`flow/trials/top_grid_ir.tcl`, which runs at commit 06c3b7a on the fifth
+pass's placed top); and the top's ECO runs one round a stage, so that a
 stopped session keeps its finished rounds (Seventh pass: the top's ECO a
-round a stage). Its top was routed globally with no overflow and setup met
-after repair, and routed in detail with no violation; its ECO had not
-started when this work landed. Each miss stands in `signoff/pending`
-with its figure. The top's figures in the table below are from the fifth
-pass unless the row names another run. The RTL is frozen at commit
-de7a270 (moated-ATU plan, section RTL freeze).
+round a stage). Neither pass finished its top. The eighth pass's top
+carries all of these. Each miss stands in `signoff/pending` with its
+figure. The top's figures in the table below are from the fifth pass
+unless the row names another run. The RTL was frozen at commit de7a270
+(moated-ATU plan, section RTL freeze) and has changed since only in commit
+1a974dd.
 
 ## Targets and results
 
 The last column names the run behind each figure: a record in `runs/`, by
 its title, or a run of `signoff` on the commit that holds this table, by its
-check. Partition figures come from the rebuilt partition (Rebuild with the
-partition's scan clock balanced at its muxes), unless the row names another
-run.
+check. Partition figures come from the eighth pass (Eighth pass: micro-TLB fills
+clear the entries they overlap), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput | 100% | 100% | `signoff --only bench`, both levels |
 | Hit latency | at most 6 port cycles | 4 | `signoff --only bench`, both levels |
-| Testbench runs | all pass | 10 of 10 at both levels; partition bench 2 of 2 | `signoff --only bench`; `signoff --only coverage` on the partition |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 27 / 17; partition 30 / 18 with the partition bench, 27 / 18 without it | `signoff --only mutants`: partition on commit 287074a, top on b708a50, whose top-level RTL and bench 287074a leaves as they are |
-| Line / branch coverage | 90% | 99.5% / 99.2% (top), 100% / 100% (partition) | `signoff --only coverage` on commit 287074a, both levels |
+| Testbench runs | all pass | 11 of 11 at both levels; partition bench 2 of 2 | `signoff run` on the partition (eighth pass); `make ci` on commit 8e6f33e |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 27 / 16; partition 30 / 18 with the partition bench, 27 / 18 without it | `signoff --only mutants` in `make ci` on commit 8e6f33e |
+| Line / branch coverage | 90% | 99.5% / 99.2% (top), 100% / 100% (partition) | `signoff --only coverage` in `make ci` on commit 8e6f33e |
 | Cells per partition | about 25,000 | 22,534 placed (UTLB_ENTRIES 32) | Partition size against the micro-TLB depth |
 | Cells at the top | about 18,000 | 39,736 placed, 12,163 of them buffers | Second top floorplan and clock tree |
-| Setup at SS, placed partition | met | pclk +97 ps, core_clk +175 ps | Partition size against the micro-TLB depth |
+| Setup at SS, placed partition | met | pclk +136.2 ps, core_clk +169.8 ps (eighth pass) | Eighth pass: micro-TLB fills clear the entries they overlap |
 | Setup at SS, placed top | met | core_clk +11.9 ps, fabric_clk +61.3 ps (ideal clocks) | Second top floorplan and clock tree |
-| Setup, routed partition | met | +31.8 ps, worst over modes and corners (sixth pass) | `signoff run` on the partition, `runs/signoff.csv` (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition) |
-| Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+0.9 ps worst, shift at SS; sixth pass); own report at TT: func +10.3 ps, shift +9.0 ps | `signoff run` on the partition; `make report-hold` (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition) |
+| Setup, routed partition | met | +52.9 ps, worst over modes and corners (functional, SS) | `signoff run` on the partition, `runs/signoff.csv` (Eighth pass: micro-TLB fills clear the entries they overlap) |
+| Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+2.3 ps worst, shift at SS); own report at TT: func +11.9 ps, shift +11.9 ps | `signoff run` on the partition; `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap) |
 | Setup, routed top | met | fifth pass: met in both modes at every corner, worst +11.2 ps (functional, SS); functional +127.3 ps at TT, +177.8 ps at FF; flat timing across both levels on the fifth pass: +2.6 ps (functional, SS), every mode and corner met | `signoff run --only logic,timing,gatesim` on the top (Fifth pass, continued: the top's ECO held from functional paths); `make flat-timing` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Hold, routed top | met in both modes | fifth pass: met in both modes at every corner, worst +6.3 ps (functional, FF); shift +8.7 ps at SS, +8.0 ps at FF; flat timing across both levels: met but shift mode at FF, -0.1 ps at one pass-through register; own report at TT: func +18.3 ps, shift +12.6 ps | `signoff run --only logic,timing,gatesim` on the top (Fifth pass, continued: the top's ECO held from functional paths); `make flat-timing` (Fifth pass, concluded: the top's remaining sign-off groups and own checks); `make cell-targets` (Fifth pass, continued: the top's ECO held from functional paths) |
-| Hold buffers | 8% partition, 10% top | 2.57% partition (1,537 cells, 122.5 um2; sixth pass); top 5.90% of its cell area on the fifth pass's final top (3,551 cells, 362.4 um2; own hold at TT: func +18.3 ps, shift +12.6 ps) | `make report-hold` (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition); `make cell-targets` (Fifth pass, continued: the top's ECO held from functional paths) |
-| SLVT | at most 25% a level | 0.9% partition, 1.5% top | `make cell-targets` (Finish and sign-off of the top's third pass) |
-| Partition utilization | 58% | 57.64% final (sign-off's utilisation_pct; the own check prints 57.6% against its band of 56 to 60%, and passes) | `signoff run`, `make check-floorplan-final-atu_port` (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition) |
+| Hold buffers | 8% partition, 10% top | 2.46% partition (1,519 cells, 118.1 um2); top 5.90% of its cell area on the fifth pass's final top (3,551 cells, 362.4 um2; own hold at TT: func +18.3 ps, shift +12.6 ps) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap); `make cell-targets` (Fifth pass, continued: the top's ECO held from functional paths) |
+| SLVT | at most 25% a level | 1.0% partition (eighth pass), 1.5% top (third pass) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap); `make cell-targets` (Finish and sign-off of the top's third pass) |
+| Partition utilization | 58% | 58.0% final (the own check's band is 56 to 60%, and it passes) | `make check-floorplan-final-atu_port` (Eighth pass: micro-TLB fills clear the entries they overlap) |
 | Partition outline | about 2:1 | 66.3 x 132.6 um | Sixth pass: the top's clock trunk on wide upper metal, and a larger partition |
 | Top outline | about 3:1 | 839.8 x 280.8 um | Second top floorplan and clock tree |
 | Channels between partitions | at most 12 um | 10 um | Second top floorplan and clock tree |
-| Clock skew within a domain | 80 ps | partition at SS: pclk 50.3, core_clk 39.9, scan_clk 58.9 ps (finish report; sign-off's clock skew 58.9 ps); top at TT on the fifth pass: core_clk 58.0, fabric_clk 69.3, scan_clk 110.7 ps | finish report and `signoff run` (Rebuild with the partition's scan clock balanced at its muxes); `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
+| Clock skew within a domain | 80 ps | partition at SS: pclk 47.9, core_clk 26.5, scan_clk 56.6 ps (finish report); top at TT on the fifth pass: core_clk 58.0, fabric_clk 69.3, scan_clk 110.7 ps | finish report (Eighth pass: micro-TLB fills clear the entries they overlap); `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Insertion within a level | 350 ps | partition at TT, latest register, fifth pass: pclk 226.9, core_clk 152.3, scan_clk 271.4 ps; top at TT on the fifth pass: core_clk 401.9, fabric_clk 423.3, scan_clk 584.2 ps, whose trees are delayed to meet the partitions' registers | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Top pin to partition registers | 595 ps | at TT on the fifth pass: core_clk 434.9, pclk 238.7 to 239.4, scan_clk 559.9 ps | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
 | Skew across the hierarchy | 100 ps | at TT on the fifth pass: core_clk 91.0, fabric_clk 69.3, pclk 37.4, scan_clk 124.2 ps | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
-| Static IR drop | 3% a rail (1% partition, 2% top) | partition 0.20% (sixth pass); top on the fifth pass: VSS 2.344% (VDD not judged: its session was stopped to keep the machine's memory); third pass VDD 2.362%, VSS 1.99%; the project's own grid trial (not sign-off) on the seventh pass's mesh: VSS 1.12%, VDD 1.19% | `signoff run` on the partition (Sixth pass: the top's clock trunk on wide upper metal, and a larger partition); `signoff run --only layout` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks); `flow/trials/top_grid_ir.tcl` (Seventh pass: the top's M8 mesh at half the pitch) |
-| DRC, LVS | clean | partition passes; top on the fifth pass: the DRC deck finds nothing on the 488 windows that sign-off draws of 2,436, and LVS passes (7 of 7) | `signoff run` on the partition (Fifth pass: the top's grid rules, clock leaves and ECO parasitics); `signoff run --only drc` and `--only drc,lvs` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks; Fifth pass, continued: the top's ECO held from functional paths) |
+| Static IR drop | 3% a rail (1% partition, 2% top) | partition VSS 0.22%, VDD 0.23%; top on the fifth pass: VSS 2.344% (VDD not judged: its session was stopped to keep the machine's memory); third pass VDD 2.362%, VSS 1.99%; the project's own grid trial (not sign-off) on the seventh pass's mesh: VSS 1.12%, VDD 1.19% | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only layout` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks); `flow/trials/top_grid_ir.tcl` (Seventh pass: the top's M8 mesh at half the pitch) |
+| DRC, LVS | clean | partition passes (eighth pass); top on the fifth pass: the DRC deck finds nothing on the 488 windows that sign-off draws of 2,436, and LVS passes (7 of 7) | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only drc` and `--only drc,lvs` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks; Fifth pass, continued: the top's ECO held from functional paths) |
 
 ## Using the repository
 
@@ -135,12 +142,15 @@ The documents are in `doc/`, in reStructuredText.
 
 ## Open items
 
-The design is not signed off. The partition gives SIGNOFF PASS on the sixth
-pass (Sixth pass: the top's clock trunk on wide upper metal, and a larger
-partition).
-The top was finished on the fifth pass with a reworked ECO (Fifth pass,
-continued: the top's ECO held from functional paths); its misses are in
-`signoff/pending` with their figures. In short:
+The design is not signed off. The partition gives SIGNOFF PASS on the
+eighth pass, on the current RTL (Eighth pass: micro-TLB fills clear the
+entries they overlap). No top on the current RTL is finished: the eighth
+pass's top was in detailed routing when this work landed, and its ECO,
+finish, GDS, sign-off, hand-off constraints (`make views`) and own checks
+have not run. The last finished top is the fifth pass's, on the RTL before
+the micro-TLB change, with a reworked ECO (Fifth pass, continued: the top's
+ECO held from functional paths); its misses are in `signoff/pending` with
+their figures. In short:
 
 - Top setup and hold: met in both modes at every corner by sign-off on the
   fifth pass (worst setup +11.2 ps, functional at SS; worst hold +6.3 ps,
@@ -203,10 +213,9 @@ continued: the top's ECO held from functional paths); its misses are in
   third pass (it extracted them but never read them back); its earlier TT
   figures (-4.8 ps on the partition, -29.6 and -59.7 ps on the first top)
   are void.
-- Surviving mutants, from the runs of `signoff --only mutants` (the
-  partition on commit 287074a, the top on b708a50, whose top-level RTL and
-  bench are unchanged since): top 27 of 30 and 17 of 20 in control,
-  partition 30 of 30 and 18 of 20. The partition bench (`tb/atu_port_tb.sv`, an extra bench in
+- Surviving mutants, from the runs of `signoff --only mutants` in `make ci`
+  on commit 8e6f33e: top 27 of 30 and 16 of 20 in control, partition 30 of
+  30 and 18 of 20. The partition bench (`tb/atu_port_tb.sv`, an extra bench in
   `signoff/atu_port.toml`) drives the partition's core-side ports in the
   top's place and counts `inv_ack` pulses against the invalidations taken,
   which no top port shows. It catches the three partition mutants that added
@@ -237,3 +246,13 @@ continued: the top's ECO held from functional paths); its misses are in
   `core_reset` runs of the mutants on early release, lost clear, close flag
   and close term, with `+trace`, print the same responses and reads as the
   design without a mutant, and no formal check was run.
+  The seventh top survivor is new on the current RTL: on an AXI error beat,
+  walk slot 3's address register takes the next-level address instead of
+  keeping its own. The status and state machine still see the error, and
+  every path to the next read writes the address again. `make
+  proof-walk-slot` (in `make ci`) proves the slot and this mutant alike at
+  every output, the read address while a read is offered, from equal states;
+  the read address does differ in cycles without a read, which its second
+  task shows, and sign-off's own proof, which counts every output in every
+  cycle, leaves the mutant standing. `pages_faults` gives an error response
+  to a read of every walk slot.
