@@ -115,3 +115,36 @@ final netlist and SPEF and the kit's libraries alone (``scripts/handoff_check.tc
    shift fast:   PASS 1 clocks, worst setup slack 362.4, worst hold slack 6.6
 
 These equal the ECO's own figures at SS and FF in each mode.
+
+Top
+---
+
+The top started on the placed partition's views and took its clock tree and
+routing on the partition's clock-tree views, as before. The seventh pass's
+grid (M8 mesh at 10 um) and the ECO a round a stage are in this build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh pass
+     - This pass
+   * - Placement, setup at SS (ideal clocks)
+     - -
+     - core_clk +17.0 ps, fabric_clk +49.6 ps; 39,563 cells, 5,529.6 um2
+   * - Clock tree, core_clk registers at SS, mean and spread
+     - -
+     - 490.7 and 94.5 ps; partition core_clk pins 248.7 to 270.2 ps (11.0 min)
+   * - Global route
+     - 0 overflow, 7.14% usage; setup -138.5 ps before repair, 0.0 after; hold +10.0 ps
+     - 0 overflow, 7.23% usage; setup -164.6 ps before repair, 0.0 after; hold +10.0 ps (26.2 min)
+   * - Detailed route
+     - 0 violations, 0 antenna nets, 148.9 min
+     - 16,144, 2,270, 1,409, 160, 75, 0 in 73.7 min of routing (84.4 min for the stage); 0 antenna nets; peak 23.9 GB
+
+.. image:: pictures/top_route_eighth.png
+
+Detailed routing took half the seventh pass's time on this machine; the
+partition's took 71 minutes against 2 h 54 min on the rebuild. The ECO's
+first round (``eco-atu_top-r1``) began on the routed top and the routed
+partition's views at 06:13.

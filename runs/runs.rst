@@ -359,3 +359,13 @@ in this folder, named in the last column by title.
      - 0 router; sign-off drc passes
      - 4,804
      - Eighth pass: micro-TLB fills clear the entries they overlap
+   * - Eighth pass of the top
+     - atu_top
+     - detailed route (0 violations, 0 antenna, 84.4 min); ECO started
+     - -164.6 before repair, 0.0 after (global route)
+     - -
+     - +10.0 after repair (global route)
+     - 0
+     - 0 (detailed route)
+     - -
+     - Eighth pass: micro-TLB fills clear the entries they overlap
