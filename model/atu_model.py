@@ -588,6 +588,13 @@ class AtuModel:
         return self.lookup(port, request)
 
     def store(self, structure, tag, entry, port=None):
+        # A micro-TLB fill clears the entries of its PASID that its page
+        # overlaps. The permitted caches keep them, since they only widen what
+        # may be answered.
+        if structure == "micro_tlb":
+            self.caches.micro_tlb[port] = [
+                cached for cached in self.caches.micro_tlb[port]
+                if cached.pasid != entry.pasid or not cached.overlaps(entry.first_page, entry.page_count)]
         for caches in (self.caches, self.possible):
             if structure == "micro_tlb":
                 append_new(caches.micro_tlb[port], entry)

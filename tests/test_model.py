@@ -532,6 +532,29 @@ def test_split_page_range_invalidation():
         assert result.permitted == {new}
 
 
+def test_page_size_change_fill_clears_overlapped_entries():
+    host, model = build()
+    region = VA_4K & ~0x1F_FFFF
+    page_q = region + 0x8_0000
+    host.map(1, page_q, 0xB_0000_0000)
+    old = Answer(OK, PA_4K, SIZE_4K)
+    assert model.request(0, WIDE_KEY, VA_4K, 8, LOCAL_READ).answer == old
+
+    # The PDE becomes a 2 MiB page with no descriptor for it. A range elsewhere
+    # empties the walk cache, so the walk of Q reads the new PDE.
+    host.map(1, region, 0xC_0000_0000, SIZE_2M)
+    model.invalidate(range_descriptor(1, VA_2M))
+    fresh_q = Answer(OK, 0xC_0008_0000, SIZE_2M)
+    assert model.request(0, WIDE_KEY, page_q, 8, LOCAL_READ).answer == fresh_q
+
+    # The 2 MiB fill has cleared the old 4 KiB entry, so the old page answers
+    # from the new page; the old answer stays permitted until a descriptor.
+    new = Answer(OK, 0xC_0000_0000 + (VA_4K - region), SIZE_2M)
+    result = model.request(0, WIDE_KEY, VA_4K, 8, LOCAL_READ)
+    assert result.answer == new
+    assert result.permitted == {old, new}
+
+
 def test_range_order_covers_aligned_block():
     host, model = build()
     model.request(0, WIDE_KEY, VA_4K, 8, LOCAL_READ)
