@@ -145,6 +145,55 @@ grid (M8 mesh at 10 um) and the ECO a round a stage are in this build.
 .. image:: pictures/top_route_eighth.png
 
 Detailed routing took half the seventh pass's time on this machine; the
-partition's took 71 minutes against 2 h 54 min on the rebuild. The ECO's
-first round (``eco-atu_top-r1``) began on the routed top and the routed
-partition's views at 06:13.
+partition's took 71 minutes against 2 h 54 min on the rebuild.
+
+The ECO's rounds (``eco-atu_top-r1`` onwards) read the routed top with the
+routed partition's views, one mode and corner a session. Each round judges
+what the one before it routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Round 1, on the routed top
+     - Round 2, on round 1's routed result
+   * - func, SS
+     - setup -17.2 ps, hold +14.3 ps; 1,095 pins over the slew limit less 5%; 666 cells changed
+     - setup -13.9 ps, hold +17.8 ps; 37 slew pins; 60 cells changed
+   * - func, FF
+     - setup +179.8 ps, hold -7.5 ps; 39 cells changed
+     - setup +179.8 ps, hold +6.4 ps; no repair
+   * - shift, SS
+     - hold -103.8 ps; 2,161 cells changed
+     - hold -3.6 ps; no cell changed
+   * - shift, FF
+     - hold -18.9 ps; 202 cells changed
+     - hold -18.9 ps
+   * - Route of the repaired nets
+     - 17,253, 783, 432, 64, 31, 7, 2, 2, 0 in 50 min; 0 antenna nets; no pin without access
+     - 3,468, 73, 36, 1, 1, 0 in 38.6 min; 0 antenna nets; no pin without access
+
+Round 1 took 79.6 minutes and round 2 48.4. The worst slew pins of round 1 were the eight
+partitions' ``scan_mode`` pins (2,106 ps at ``u_port7`` against 304), on one
+net that a ``BUFx6f`` drives across the partition row; its upsizing left
+them for round 2 to judge. Round 2's shift-mode miss at SS lies on the
+port-link inputs into the partitions (``port1_req_key[27]`` to
+``u_port1``, -3.6 ps), whose nets carry functional paths under 100 ps of
+setup slack at SS, so the hold repair leaves them alone. The shift miss at
+FF read the same -18.9 ps before and after round 1, from ``dma_in_data[301]``
+into the east pass-through stage. Round 1's hold repair in that session
+began at -20.6 ps on ``u_keybind_a1.u_macro/wd_in[45]`` and ended at +10.0
+ps without naming this endpoint, and round 2's began at the same -20.6 ps on
+the same pin. The repair thus times other slacks than the session's report,
+which reads the extracted wires. ``repair_timing`` appears to estimate the
+nets again from their placement, which is a likely cause of the gap between
+the ECO's estimates and the routed results seen since the fourth pass; this
+was read from the logs and not tried. Round 3 read the shift mode at FF at
++4.6 ps, so round 2's repairs at FF (17 cells) mended the endpoint.
+
+Round 3, on round 2's routed result: functional setup +16.3 ps and hold
++17.9 ps at SS, hold +5.4 ps at FF; shift-mode hold -2.4 ps at SS and +4.6
+ps at FF. 15 pins were over the slew limit less 5% at SS, among them the
+``scan_mode`` net, whose driver was by then a ``BUFx24``, the strongest of
+its family, which the ECO leaves as it is. Round 3 changed 65 cells in all
+and routed them.
