@@ -197,3 +197,21 @@ ps at FF. 15 pins were over the slew limit less 5% at SS, among them the
 ``scan_mode`` net, whose driver was by then a ``BUFx24``, the strongest of
 its family, which the ECO leaves as it is. Round 3 changed 65 cells in all
 and routed them.
+
+Round 3 took 48.2 minutes and routed with 0 violations. The finish stage
+(3.5 min) and the GDS stage (1.2 min, 475 MB, 198 cells) then ran, so the
+top of this pass is finished. The finish report, with both clock sets free
+as in the flow's constraints:
+
+.. code-block:: text
+
+   corner  setup WNS  setup TNS   hold WNS   hold TNS
+   slow         21.8        0.0       13.5        0.0
+   fast        177.7        0.0        5.5        0.0
+
+core_clk registers at SS: mean 350.6 ps, spread 54.8 ps; scan_clk 400.8
+and 123.8 ps; fabric_clk 376.6 and 66.9 ps. The GDS stage's picture of the
+top shows only the die's outline (the drawing does not open the hierarchy),
+so it is not committed; the detailed route's picture above stands for the
+layout. No sign-off run, hand-off constraints or own check has been run on
+this finished top yet.

@@ -361,7 +361,7 @@ in this folder, named in the last column by title.
      - Eighth pass: micro-TLB fills clear the entries they overlap
    * - Eighth pass of the top
      - atu_top
-     - ECO, third round (routed in detail with 0 violations, 0 antenna, 84.4 min)
+     - GDS, no sign-off yet (finish report: setup +21.8 SS, hold +5.5 FF)
      - -164.6 before repair, 0.0 after (global route); -17.2 (ECO, routed, func SS); +16.3 (after the ECO's second round, routed)
      - -
      - +10.0 after repair (global route); -2.4 (after the ECO's second round, routed, shift SS)

@@ -21,11 +21,10 @@ both (commit 1a974dd, needed by the failing bench run `page_size_change`).
 The eighth pass lays both levels out again on that RTL, from an empty build
 folder. Its partition gives SIGNOFF PASS (setup +52.9 ps, hold +2.3 ps,
 utilization 58.0%; Eighth pass: micro-TLB fills clear the entries they
-overlap). Its top was routed with no violation and was in the third round of
-its ECO when this work landed, so no top on the current RTL is finished or
-signed off. The third round judged the second's routed result at
-functional setup +16.3 ps and hold +17.9 ps at SS, and shift-mode hold
--2.4 ps at SS and +4.6 ps at FF.
+overlap). Its top was routed with no violation, taken through three ECO rounds and
+finished to GDS just before this work landed (finish report: setup +21.8 ps
+at SS, hold +5.5 ps at FF), but it has not been signed off, and its
+hand-off constraints and own checks have not run.
 
 The last finished top is the fifth pass's, on the RTL before the change. It
 passed these sign-off checks: slack (every mode and corner; worst setup
@@ -147,10 +146,9 @@ The documents are in `doc/`, in reStructuredText.
 
 The design is not signed off. The partition gives SIGNOFF PASS on the
 eighth pass, on the current RTL (Eighth pass: micro-TLB fills clear the
-entries they overlap). No top on the current RTL is finished: the eighth
-pass's top was in its third ECO round when this work landed, and its
-finish, GDS, sign-off, hand-off constraints (`make views`) and own checks
-have not run. The last finished top is the fifth pass's, on the RTL before
+entries they overlap). The eighth pass's top, on the current RTL, was
+finished to GDS just before this work landed; its sign-off, hand-off
+constraints (`make views`) and own checks have not run. The last finished top is the fifth pass's, on the RTL before
 the micro-TLB change, with a reworked ECO (Fifth pass, continued: the top's
 ECO held from functional paths); its misses are in `signoff/pending` with
 their figures. In short:
