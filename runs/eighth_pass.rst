@@ -215,3 +215,5 @@ top shows only the die's outline (the drawing does not open the hierarchy),
 so it is not committed; the detailed route's picture above stands for the
 layout. No sign-off run, hand-off constraints or own check has been run on
 this finished top yet.
+
+The record Eighth pass: sign-off of the top continues from here.

@@ -369,3 +369,13 @@ in this folder, named in the last column by title.
      - 0 (detailed route)
      - -
      - Eighth pass: micro-TLB fills clear the entries they overlap
+   * - Eighth pass of the top, ECO round 4 and sign-off
+     - atu_top
+     - GDS, sign-off in groups (not signed off: clocks, sdc 'tool:' rows; layout group without a verdict)
+     - +21.8 (sign-off, func SS)
+     - 0
+     - +6.0 (sign-off, func FF)
+     - 0
+     - 0 router; sign-off drc and lvs pass
+     - -
+     - Eighth pass: sign-off of the top

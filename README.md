@@ -11,55 +11,51 @@ x86-64 page tables over an AXI4 read port. Host invalidations purge every
 level before their completion returns. The block is built in ASAP7 at a
 1.0 GHz core clock.
 
-![Final top level of the fifth pass](runs/pictures/top_final_fifth.png)
+![Routed top level of the eighth pass, before its ECO rounds](runs/pictures/top_route_eighth.png)
 
-**Status: not signed off.** The RTL changed after the last finished top:
-a micro-TLB fill now clears every entry of its PASID that its page
-overlaps, because a page size changed by the host without a descriptor
-left two entries matching one address, and the port answered with the OR of
-both (commit 1a974dd, needed by the failing bench run `page_size_change`).
-The eighth pass lays both levels out again on that RTL, from an empty build
-folder. Its partition gives SIGNOFF PASS (setup +52.9 ps, hold +2.3 ps,
-utilization 58.0%; Eighth pass: micro-TLB fills clear the entries they
-overlap). Its top was routed with no violation, taken through three ECO rounds and
-finished to GDS just before this work landed (finish report: setup +21.8 ps
-at SS, hold +5.5 ps at FF), but it has not been signed off, and its
-hand-off constraints and own checks have not run.
+**Status: not signed off.** Both levels are laid out on the current RTL
+(eighth pass). In that RTL, a micro-TLB fill clears every entry of its PASID
+that its page overlaps. Before this change, a page size that the host
+changed without a descriptor left two entries matching one address, and the
+port answered with the OR of both (commit 1a974dd, needed by the failing
+bench run `page_size_change`).
 
-The last finished top is the fifth pass's, on the RTL before the change. It
-passed these sign-off checks: slack (every mode and corner; worst setup
-+11.2 ps, functional at SS, and worst hold +6.3 ps, functional at FF),
-clocks, constrained, exceptions, DRC on the windows that sign-off draws,
-LVS, placement, grid and power. Flat timing across both levels met setup
-everywhere (+2.6 ps, functional at SS) and missed hold by 0.1 ps at one
-pass-through register in shift mode at FF. Still open at the top from that
-pass:
+The partition gives SIGNOFF PASS: setup +52.9 ps, hold +2.3 ps,
+utilization 58.0% (Eighth pass: micro-TLB fills clear the entries they
+overlap).
 
-- one pin 1.1 ps over the slew limit at SS;
-- the static drop on VSS, 2.344% against 2% (VDD was not judged);
-- the partition master's LEF obstructions (macros check);
-- the routing rules check, whose run the kernel stopped for want of memory;
-- the sdc check's port-link delays, a 'tool:' row with flat timing as the
-  stand-in;
-- five of the own clock targets: the top's insertion of 401.9 ps (core_clk)
-  against 350, and scan_clk skew.
+The top took a fourth ECO round, which put repeaters on the `scan_mode` net
+to the partitions. Sign-off then ran in groups (Eighth pass: sign-off of the
+top).
 
-The sixth pass took on the partition's utilization and the top's clocks:
-a larger partition for 58%, the top's clock trunk on wide M6 and M7 wire,
-the fabric_clk mux on the centre line, and an ECO slew margin (Sixth pass:
-the top's clock trunk on wide upper metal, and a larger partition). The
-seventh pass changed the top's grid: the M8 mesh at half the pitch, where a
-grid trial of the project's own read VSS 1.12% and VDD 1.19% against 2.44%
-and 2.02% as built (Seventh pass: the top's M8 mesh at half the pitch;
-`flow/trials/top_grid_ir.tcl`, which runs at commit 06c3b7a on the fifth
-pass's placed top); and the top's ECO runs one round a stage, so that a
-stopped session keeps its finished rounds (Seventh pass: the top's ECO a
-round a stage). Neither pass finished its top. The eighth pass's top
-carries all of these. Each miss stands in `signoff/pending` with its
-figure. The top's figures in the table below are from the fifth pass
-unless the row names another run. The RTL was frozen at commit de7a270
-(moated-ATU plan, section RTL freeze) and has changed since only in commit
-1a974dd.
+These checks pass:
+
+- logic: size, structure, equivalence, RTL match, crossings;
+- gatesim;
+- slack in every mode and corner: worst setup +21.8 ps (functional, SS),
+  worst hold +6.0 ps (functional, FF);
+- electrical, parasitics, corners, constrained, exceptions;
+- DRC on the windows that sign-off draws;
+- LVS.
+
+These are still open:
+
+- the clocks check: 9 of 5,947 register clock pins are over the 60 ps slew
+  limit at TT, worst 80.7 ps;
+- the sdc check's port-link rows ('tool:');
+- the layout group, which had no verdict when this landed;
+- in the own checks, flat timing across both levels: functional setup at SS
+  is -51.8 ps on the port link `port3_rsp_ready`, and shift-mode hold is
+  -11.9 ps at FF on `ahb_hreadyout`;
+- in the own checks, scan_clk skew: 103.9 ps at the top and 208.6 ps across
+  the hierarchy.
+
+The hand-off views and constraints are built, and `make handoff-check` loads
+and times all twelve files. Each miss stands in `signoff/pending` with its
+figure.
+
+The RTL was frozen at commit de7a270 (moated-ATU plan, section RTL freeze).
+It has changed since only in commit 1a974dd.
 
 ## Targets and results
 
@@ -81,20 +77,20 @@ clear the entries they overlap), unless the row names another run.
 | Setup at SS, placed top | met | core_clk +11.9 ps, fabric_clk +61.3 ps (ideal clocks) | Second top floorplan and clock tree |
 | Setup, routed partition | met | +52.9 ps, worst over modes and corners (functional, SS) | `signoff run` on the partition, `runs/signoff.csv` (Eighth pass: micro-TLB fills clear the entries they overlap) |
 | Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+2.3 ps worst, shift at SS); own report at TT: func +11.9 ps, shift +11.9 ps | `signoff run` on the partition; `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap) |
-| Setup, routed top | met | fifth pass: met in both modes at every corner, worst +11.2 ps (functional, SS); functional +127.3 ps at TT, +177.8 ps at FF; flat timing across both levels on the fifth pass: +2.6 ps (functional, SS), every mode and corner met | `signoff run --only logic,timing,gatesim` on the top (Fifth pass, continued: the top's ECO held from functional paths); `make flat-timing` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
-| Hold, routed top | met in both modes | fifth pass: met in both modes at every corner, worst +6.3 ps (functional, FF); shift +8.7 ps at SS, +8.0 ps at FF; flat timing across both levels: met but shift mode at FF, -0.1 ps at one pass-through register; own report at TT: func +18.3 ps, shift +12.6 ps | `signoff run --only logic,timing,gatesim` on the top (Fifth pass, continued: the top's ECO held from functional paths); `make flat-timing` (Fifth pass, concluded: the top's remaining sign-off groups and own checks); `make cell-targets` (Fifth pass, continued: the top's ECO held from functional paths) |
-| Hold buffers | 8% partition, 10% top | 2.46% partition (1,519 cells, 118.1 um2); top 5.90% of its cell area on the fifth pass's final top (3,551 cells, 362.4 um2; own hold at TT: func +18.3 ps, shift +12.6 ps) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap); `make cell-targets` (Fifth pass, continued: the top's ECO held from functional paths) |
-| SLVT | at most 25% a level | 1.0% partition (eighth pass), 1.5% top (third pass) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap); `make cell-targets` (Finish and sign-off of the top's third pass) |
+| Setup, routed top | met | eighth pass: met in both modes at every corner, worst +21.8 ps (functional, SS); functional +131.1 ps at TT, +179.5 ps at FF; flat timing across both levels: functional setup at SS -51.8 ps (TNS -1,802.2 ps) on the port link `port3_rsp_ready` into `u_port3`, met elsewhere | `signoff run --only logic,timing,gatesim` on the top; `make flat-timing` (Eighth pass: sign-off of the top) |
+| Hold, routed top | met in both modes | eighth pass: met in both modes at every corner, worst +6.0 ps (functional, FF); shift +8.6 ps at SS, +8.2 ps at FF; flat timing across both levels: shift-mode hold -5.1 ps (SS), -8.9 ps (TT), -11.9 ps (FF) at the output `ahb_hreadyout`, which sign-off's timing of the top alone reads at +39.6 ps at FF; own report at TT: func +17.6 ps, shift +9.4 ps | `signoff run --only logic,timing,gatesim` on the top; `make flat-timing`; `make report-hold` (Eighth pass: sign-off of the top) |
+| Hold buffers | 8% partition, 10% top | 2.46% partition (1,519 cells, 118.1 um2); top 8.03% of its cell area (5,034 cells, 513.8 um2) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap; Eighth pass: sign-off of the top) |
+| SLVT | at most 25% a level | 1.0% partition, 1.8% top (eighth pass) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap; Eighth pass: sign-off of the top) |
 | Partition utilization | 58% | 58.0% final (the own check's band is 56 to 60%, and it passes) | `make check-floorplan-final-atu_port` (Eighth pass: micro-TLB fills clear the entries they overlap) |
 | Partition outline | about 2:1 | 66.3 x 132.6 um | Sixth pass: the top's clock trunk on wide upper metal, and a larger partition |
 | Top outline | about 3:1 | 839.8 x 280.8 um | Second top floorplan and clock tree |
 | Channels between partitions | at most 12 um | 10 um | Second top floorplan and clock tree |
-| Clock skew within a domain | 80 ps | partition at SS: pclk 47.9, core_clk 26.5, scan_clk 56.6 ps (finish report); top at TT on the fifth pass: core_clk 58.0, fabric_clk 69.3, scan_clk 110.7 ps | finish report (Eighth pass: micro-TLB fills clear the entries they overlap); `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
-| Insertion within a level | 350 ps | partition at TT, latest register, fifth pass: pclk 226.9, core_clk 152.3, scan_clk 271.4 ps; top at TT on the fifth pass: core_clk 401.9, fabric_clk 423.3, scan_clk 584.2 ps, whose trees are delayed to meet the partitions' registers | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
-| Top pin to partition registers | 595 ps | at TT on the fifth pass: core_clk 434.9, pclk 238.7 to 239.4, scan_clk 559.9 ps | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
-| Skew across the hierarchy | 100 ps | at TT on the fifth pass: core_clk 91.0, fabric_clk 69.3, pclk 37.4, scan_clk 124.2 ps | `make clock-targets` (Fifth pass, concluded: the top's remaining sign-off groups and own checks) |
+| Clock skew within a domain | 80 ps | partition at TT: pclk 35.1, core_clk and scan_clk 34.9 ps or less; top at TT: core_clk 50.4, fabric_clk 54.5, scan_clk 103.9 ps (over) | `make clock-targets` (Eighth pass: sign-off of the top) |
+| Insertion within a level | 350 ps | partition at TT, latest register: scan_clk 271.9 ps and below; top at TT: core_clk 309.0, fabric_clk 347.4, scan_clk 347.5 ps | `make clock-targets` (Eighth pass: sign-off of the top) |
+| Top pin to partition registers | 595 ps | at TT: core_clk 346.8, pclk 237.5 to 237.9, scan_clk 452.2 ps | `make clock-targets` (Eighth pass: sign-off of the top) |
+| Skew across the hierarchy | 100 ps | at TT: core_clk 88.2, fabric_clk 54.5, pclk 35.0 to 35.1, scan_clk 208.6 ps (over) | `make clock-targets` (Eighth pass: sign-off of the top) |
 | Static IR drop | 3% a rail (1% partition, 2% top) | partition VSS 0.22%, VDD 0.23%; top on the fifth pass: VSS 2.344% (VDD not judged: its session was stopped to keep the machine's memory); third pass VDD 2.362%, VSS 1.99%; the project's own grid trial (not sign-off) on the seventh pass's mesh: VSS 1.12%, VDD 1.19% | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only layout` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks); `flow/trials/top_grid_ir.tcl` (Seventh pass: the top's M8 mesh at half the pitch) |
-| DRC, LVS | clean | partition passes (eighth pass); top on the fifth pass: the DRC deck finds nothing on the 488 windows that sign-off draws of 2,436, and LVS passes (7 of 7) | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only drc` and `--only drc,lvs` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks; Fifth pass, continued: the top's ECO held from functional paths) |
+| DRC, LVS | clean | partition passes (eighth pass); top (eighth pass): the DRC deck finds nothing on the 499 windows that sign-off draws of 2,494, and LVS passes (7 of 7) | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only drc,lvs` on the top (Eighth pass: sign-off of the top) |
 
 ## Using the repository
 
@@ -146,61 +142,51 @@ The documents are in `doc/`, in reStructuredText.
 
 The design is not signed off. The partition gives SIGNOFF PASS on the
 eighth pass, on the current RTL (Eighth pass: micro-TLB fills clear the
-entries they overlap). The eighth pass's top, on the current RTL, was
-finished to GDS just before this work landed; its sign-off, hand-off
-constraints (`make views`) and own checks have not run. The last finished top is the fifth pass's, on the RTL before
-the micro-TLB change, with a reworked ECO (Fifth pass, continued: the top's
-ECO held from functional paths); its misses are in `signoff/pending` with
-their figures. In short:
+entries they overlap). The eighth pass's top, on the same RTL, was signed
+off in groups (Eighth pass: sign-off of the top); what it misses stands in
+`signoff/pending` with its figures. In short:
 
-- Top setup and hold: met in both modes at every corner by sign-off on the
-  fifth pass (worst setup +11.2 ps, functional at SS; worst hold +6.3 ps,
-  functional at FF). The ECO's sessions each time one mode at one corner;
-  the shift session's hold repair had put an 82 ps hold buffer on the port
-  net of `axi_rvalid`, ahead of the fan-out to 512 functional registers,
-  and the functional session at SS now lists the nets with less than
-  100 ps of setup slack, which the other sessions' hold repairs leave alone
-  first. That put 1,414 hold endpoints' delay on their own branches; the
-  top's hold cells are 5.90% of its cell area (3,551 cells, budget 10%).
-  About 25 ps still separates each ECO repair's estimate from the routed
-  result (setup +21.8 to -3.6 ps in the first round, shift-mode hold at SS
-  +10 to -15.2 ps); the cause is not traced, and two rounds closed it here
-  only with the 20 ps setup and 10 ps shift-mode hold margins.
-- Top slew: one pin over the limit at SS on the fifth pass (`_34341_/A2`,
-  321.1 ps against 320), against 218 on the fourth. The ECO's
-  `repair_design` times nets on placement estimates (201 to 242 ps for
-  nets extracted at 327 to 354 ps), so after the repairs the ECO upsizes
-  the drivers of the slew misses that remain; the sixth pass's ECO judges
-  slew 5% below the limit and runs a third round.
-- Top clock targets on the fifth pass (`make clock-targets`, TT): core_clk
-  insertion 401.9 ps and fabric_clk 423.3 ps against 350, scan_clk
-  insertion 584.2 ps and skew 110.7 ps, and scan_clk skew across the
-  hierarchy 124.2 ps against 100. The top's registers are delayed to the
-  partitions' registers, so the trunk to the partition pins sets the top's
-  insertion; on global-route wires the sixth pass's wide trunk brings the
-  top's core_clk registers about 100 ps earlier at SS. Within the
-  partition, scan_clk reaches its registers about 120 ps after core_clk
-  (271.4 against 152.3 ps at TT), which alone spreads scan_clk across the
-  hierarchy; that is not yet addressed.
-- Top IR drop on the fifth pass: VSS 2.344% against 2%; VDD was not judged,
-  and the routing rules check was stopped by the kernel for want of memory
-  (Fifth pass, concluded: the top's remaining sign-off groups and own
-  checks). The grid and its DRC pass.
-- Flat timing on the fifth pass: shift-mode hold at FF misses by 0.1 ps at
-  one pass-through register, which sign-off's timing of the top alone
-  reads as met (+8.0 ps worst); the difference is not traced.
-- The top's database held the partition master from the placed
-  partition's abstract, whose SLVT obstructions differ from the routed
-  LEF that sign-off reads (macros check). The finish stage now keeps the
-  routed abstract's master alone; no finished top has been judged with it.
-- On the sixth pass's routed top, the ECO's first round found 1,144 pins
-  over the slew limit less 5% (global routing had one over the limit),
-  worst the partitions' `scan_mode` pins at up to 2,567 ps on one net whose
-  extraction matches the fifth pass's; the cause is not yet traced.
+- Top clocks: clock-pin slew at TT is over 60 ps at 9 of 5,947 register
+  clock pins, worst 80.7 ps at a register of walker slot 3 (the fifth pass
+  read 59.1 ps). The leaf nets were not traced, and no repair was tried.
+- Flat timing across both levels (`make flat-timing`, the stand-in for the
+  port-link 'tool:' rows) misses in two ways. Functional setup at SS is
+  -51.8 ps, worst from `port3_rsp_ready` to `u_port3`'s response
+  registers, and -3.1 ps from `axi_rvalid`. Shift-mode hold at the output
+  `ahb_hreadyout` is -11.9 ps at FF, where sign-off's timing of the top
+  alone reads +39.6 ps. No repair was tried, and the difference was not
+  traced.
+- Top clock targets (`make clock-targets`, TT): every insertion meets
+  350 ps (core_clk 309.0, fabric_clk 347.4, scan_clk 347.5 ps). The
+  scan_clk skew misses at the top (103.9 ps against 80) and across the
+  hierarchy (208.6 ps against 100). Within the partition, scan_clk reaches
+  its registers later than core_clk, which alone spreads scan_clk across
+  the hierarchy; that is not yet addressed.
+- The layout group (placement, macros, grid, routing, power, IR) had no
+  verdict on the eighth pass's top when this landed. Its last verdicts
+  are from the fifth pass: VSS IR 2.344% against 2%, VDD not judged,
+  routing stopped by the kernel for want of memory, and the partition
+  master's LEF obstructions (macros check). The seventh pass's M8 mesh,
+  which the eighth pass's top carries, read VSS 1.12% and VDD 1.19% in
+  the project's own grid trial, not in sign-off. The finish stage now
+  keeps the routed abstract's master alone.
+- Slew at the top: the ECO's `repair_design` times nets on placement
+  estimates, so after the repairs the ECO upsizes the drivers of the slew
+  misses that remain. A long net whose wire sets the slew takes the
+  repeater chain of the fourth round (`flow/scripts/eco_repeaters.tcl`). On
+  the eighth pass, that round mended the `scan_mode` net to the partitions
+  (up to 2,457 ps at SS on 679 um of wire), and sign-off's electrical check
+  passes.
+- ECO estimates against routed results: each round's repair is judged on
+  the next round's extraction. The repair's own slacks start from other
+  figures than the session's extracted report (read from the logs, not
+  tried), which points to `repair_timing` estimating nets again from their
+  placement.
 - Port-link budgets: sign-off reads the top's moved link delays against the
-  pin of `pclk<k>`, since the partitions' views hold no register; this is
+  pin of `pclk<k>`, since the partitions' views hold no register. This is
   open as a 'tool:' row, with flat timing across both levels as the
-  stand-in. Tried again with signoff 1.6d on the fifth pass: unchanged.
+  stand-in. It was tried again with signoff 1.6d on the eighth pass, and
+  reads unchanged.
 - The ECO stage on a routed partition stopped on DRT-1231 (a scan flop's
   SE pin without an access point) in each of three attempts on an earlier
   pass (Shift-mode ECO of the 32-entry partition). The ECO repeats a route
@@ -208,7 +194,7 @@ their figures. In short:
   known.
 - The port-to-port check (`make port-paths`) traced every output of both
   placed levels back to its startpoints and found no input port among
-  them on the fifth pass; on a netlist with a buffered feedthrough
+  them on the eighth pass; on a netlist with a buffered feedthrough
   (`make port-paths-case`) it fails, as it must.
 - The own hold report at TT timed every net without its wires until the
   third pass (it extracted them but never read them back); its earlier TT
