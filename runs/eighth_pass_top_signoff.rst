@@ -106,8 +106,13 @@ Port skew at SS: core_clk 28.6 ps against 50, fabric_clk 25.0 ps against
 at TT. Nine of the 5,947 register clock pins are over 60 ps, the worst at
 80.73 ps, on a register of walker slot 3. This is new on this top: the
 fifth pass read 59.1 ps. The leaf nets that drive these pins were not
-traced further, and no repair was tried. The item stands as the pending row
-``atu_top:clocks``. The sdc check's two failures are the 'tool:' rows for
+traced through the timing group. A session of the project's own at TT
+(final database and the finish stage's SPEF) reads the worst pin's leaf net,
+``clknet_leaf_86_core_clock``: one ``BUFx12f`` drives 17 registers of the
+four walker slots and a ``CKINVDCx5p33`` load cell, with 17.1 fF of wire.
+About half of the registers stand beside the driver (x 424 to 427 um), and
+the rest stand 23 to 29 um east of it (x 449 to 455 um). No repair was
+tried. The item stands as the pending row ``atu_top:clocks``. The sdc check's two failures are the 'tool:' rows for
 the port-link delays. They were tried again as the tool's notes ask, and
 sign-off 1.6d reads them as on the fifth pass (inputs 284.3 to 830.3 ps,
 outputs -254.3 to 321.7 ps at SS), so the rows stay.
@@ -229,3 +234,13 @@ at ``axi_araddr[35]`` and ``axi_araddr[25]`` (-0.5 and -0.4 ps). Sign-off's
 timing of the top alone reads that output at +39.6 ps of hold at FF
 (output_hold/shift/FF), on its own extraction. The difference between the
 two was not traced. None of these paths was repaired.
+
+The worst setup path spends 255 ps at SS in three hold buffers
+(``HB4xp67``: ``hold37756``, ``hold36453`` and ``hold34518``) on the top's
+port net from ``port3_rsp_ready`` to ``u_port3``. The ECO's hold repairs
+put them there. The path arrives at 1,540.7 ps against 1,488.8 ps required,
+with the input's 576 ps budget counted from the mean pclk3 arrival at the
+partitions' registers. The top's own constraints count that budget from
+the pin edge of ``pclk3`` and move it by the partition's mean arrival (the
+'tool:' rows above). On them, the functional session at SS did not see this
+path as critical. That reading comes from the report and was not tried.
