@@ -130,9 +130,42 @@ outputs -254.3 to 321.7 ps at SS), so the rows stay.
 The DRC deck had also passed on round 3's GDS (3,479 s, ``--only drc -j 8``),
 on the same 499 windows. The other 1,995 windows were not drawn.
 
-The layout group (placement, macros, grid, routing, power, IR) was started
-last, with ``-j 6``, once the timing group had ended; its result follows
-below if it finished before this record was written.
+The layout group was started last, once the timing group had ended:
+``signoff run signoff/atu_top.toml --only layout -j 6``.
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  power        12 of 12 items passed, 1148 s
+   PASS  grid         7 of 7 items passed, 1467 s
+   PASS  placement    4 of 4 items passed, 2324 s
+   FAIL  ir           2 of 3 items passed, 2978 s
+           fail pending/*: nothing fails under the pending row atu_top:ir: remove the row
+           note: static, with ideal supplies: VSS over its 33 pin shapes on M9; VDD over its 30 pin shapes on M9
+   FAIL  macros       11 of 12 items passed, 3213 s
+           fail pending/*: nothing fails under the pending row atu_top:macros: remove the row
+
+Both rails now meet the top's 2% drop. VDD drops 9.31 mV (1.33%) and VSS
+10.4 mV (1.49%), from the IR sessions' logs. The fifth pass read VSS at
+2.344%, and the seventh pass's M8 mesh at half the pitch is what changed.
+The macros check passes with the routed partition's abstract, which the
+finish stage now keeps alone. The two pending rows are removed.
+
+The routing item had not ended when this record was written. Its tiles
+are run by the router's DRC engine. By 15:50, the reports of the two
+tiles that it had split (``tile17`` and ``tile21``, near x 616 um) held 300
+markers: Metal Spacing, Lef58EolKeepOut, Corner Spacing and Min Width, 160
+of them on M6. 173 of them name a clock trunk net as one side, for example
+``core_clk_trunk_pair11_1_net`` against a signal net on M6.
+
+The trunks carry the non-default rule of the sixth pass (0.16 um wide,
+0.064 um spacing on M6 and M7, ``flow/scripts/top_cts.tcl``). The
+technology LEF's spacing table for M6 and M7 asks 0.072 um for any wire
+wider than 0.033 um, so the rule's spacing is below the kit's for the
+trunks' own width. The router's own DRC at the end of every route reported
+0 violations. This is the first finished top with these trunks; the
+fifth pass's routing item never finished. Other markers, on M2 and M3,
+name no trunk, and they were not traced.
 
 Hand-off views and constraints
 ------------------------------

@@ -371,7 +371,7 @@ in this folder, named in the last column by title.
      - Eighth pass: micro-TLB fills clear the entries they overlap
    * - Eighth pass of the top, ECO round 4 and sign-off
      - atu_top
-     - GDS, sign-off in groups (not signed off: clocks, sdc 'tool:' rows; layout group without a verdict)
+     - GDS, sign-off in groups (not signed off: clocks, sdc 'tool:' rows; routing item without a verdict, with trunk spacing markers in its tiles; IR, grid, placement, power, macros pass)
      - +21.8 (sign-off, func SS)
      - 0
      - +6.0 (sign-off, func FF)

@@ -36,14 +36,19 @@ These checks pass:
   worst hold +6.0 ps (functional, FF);
 - electrical, parasitics, corners, constrained, exceptions;
 - DRC on the windows that sign-off draws;
-- LVS.
+- LVS;
+- placement, grid, power and macros;
+- IR: VDD 1.33% and VSS 1.49%, against 2%.
 
 These are still open:
 
 - the clocks check: 9 of 5,947 register clock pins are over the 60 ps slew
   limit at TT, worst 80.7 ps;
 - the sdc check's port-link rows ('tool:');
-- the layout group, which had no verdict when this landed;
+- the routing rules check. It had no verdict when this landed, but its
+  tiles show spacing markers against the clock trunks. The trunks'
+  non-default spacing (0.064 um) is below the kit's 0.072 um for wide
+  wires on M6 and M7;
 - in the own checks, flat timing across both levels: functional setup at SS
   is -51.8 ps on the port link `port3_rsp_ready`, and shift-mode hold is
   -11.9 ps at FF on `ahb_hreadyout`;
@@ -89,7 +94,7 @@ clear the entries they overlap), unless the row names another run.
 | Insertion within a level | 350 ps | partition at TT, latest register: scan_clk 271.9 ps and below; top at TT: core_clk 309.0, fabric_clk 347.4, scan_clk 347.5 ps | `make clock-targets` (Eighth pass: sign-off of the top) |
 | Top pin to partition registers | 595 ps | at TT: core_clk 346.8, pclk 237.5 to 237.9, scan_clk 452.2 ps | `make clock-targets` (Eighth pass: sign-off of the top) |
 | Skew across the hierarchy | 100 ps | at TT: core_clk 88.2, fabric_clk 54.5, pclk 35.0 to 35.1, scan_clk 208.6 ps (over) | `make clock-targets` (Eighth pass: sign-off of the top) |
-| Static IR drop | 3% a rail (1% partition, 2% top) | partition VSS 0.22%, VDD 0.23%; top on the fifth pass: VSS 2.344% (VDD not judged: its session was stopped to keep the machine's memory); third pass VDD 2.362%, VSS 1.99%; the project's own grid trial (not sign-off) on the seventh pass's mesh: VSS 1.12%, VDD 1.19% | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only layout` on the top (Fifth pass, concluded: the top's remaining sign-off groups and own checks); `flow/trials/top_grid_ir.tcl` (Seventh pass: the top's M8 mesh at half the pitch) |
+| Static IR drop | 3% a rail (1% partition, 2% top) | partition VSS 0.22%, VDD 0.23%; top (eighth pass): VDD 1.33%, VSS 1.49% | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only layout` on the top (Eighth pass: sign-off of the top) |
 | DRC, LVS | clean | partition passes (eighth pass); top (eighth pass): the DRC deck finds nothing on the 499 windows that sign-off draws of 2,494, and LVS passes (7 of 7) | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only drc,lvs` on the top (Eighth pass: sign-off of the top) |
 
 ## Using the repository
@@ -162,14 +167,13 @@ off in groups (Eighth pass: sign-off of the top); what it misses stands in
   hierarchy (208.6 ps against 100). Within the partition, scan_clk reaches
   its registers later than core_clk, which alone spreads scan_clk across
   the hierarchy; that is not yet addressed.
-- The layout group (placement, macros, grid, routing, power, IR) had no
-  verdict on the eighth pass's top when this landed. Its last verdicts
-  are from the fifth pass: VSS IR 2.344% against 2%, VDD not judged,
-  routing stopped by the kernel for want of memory, and the partition
-  master's LEF obstructions (macros check). The seventh pass's M8 mesh,
-  which the eighth pass's top carries, read VSS 1.12% and VDD 1.19% in
-  the project's own grid trial, not in sign-off. The finish stage now
-  keeps the routed abstract's master alone.
+- Routing rules at the top: the layout group on the eighth pass's top
+  passed placement, grid, power, IR and macros. Its routing item had no
+  verdict when this landed. The tiles that it had split held 300 markers,
+  173 of them against a clock trunk net. The trunks' non-default rule
+  (0.16 um wide, 0.064 um spacing on M6 and M7, `flow/scripts/top_cts.tcl`)
+  spaces them closer than the technology LEF's 0.072 um for wires wider
+  than 0.033 um. The router's own DRC read 0 violations.
 - Slew at the top: the ECO's `repair_design` times nets on placement
   estimates, so after the repairs the ECO upsizes the drivers of the slew
   misses that remain. A long net whose wire sets the slew takes the
