@@ -151,21 +151,28 @@ Both rails now meet the top's 2% drop. VDD drops 9.31 mV (1.33%) and VSS
 The macros check passes with the routed partition's abstract, which the
 finish stage now keeps alone. The two pending rows are removed.
 
-The routing item had not ended when this record was written. Its tiles
-are run by the router's DRC engine. By 15:50, the reports of the two
-tiles that it had split (``tile17`` and ``tile21``, near x 616 um) held 300
-markers: Metal Spacing, Lef58EolKeepOut, Corner Spacing and Min Width, 160
-of them on M6. 173 of them name a clock trunk net as one side, for example
-``core_clk_trunk_pair11_1_net`` against a signal net on M6.
+The routing item ended after the rest (5,499 s):
 
-The trunks carry the non-default rule of the sixth pass (0.16 um wide,
-0.064 um spacing on M6 and M7, ``flow/scripts/top_cts.tcl``). The
-technology LEF's spacing table for M6 and M7 asks 0.072 um for any wire
-wider than 0.033 um, so the rule's spacing is below the kit's for the
-trunks' own width. The router's own DRC at the end of every route reported
-0 violations. This is the first finished top with these trunks; the
-fifth pass's routing item never finished. Other markers, on M2 and M3,
-name no trunk, and they were not traced.
+.. code-block:: text
+
+   OPEN  routing      5 of 7 items passed, 5499 s
+           fail rules/Metal_Spacing/M6: 79 in .../routing/violations.txt: _23290_ and core_clk_trunk_pair01_1_net at 415.760 143.216 um, ...
+           fail rules/Metal_Spacing/M7: 5 in .../routing/violations.txt: core_clk_trunk_pair10_1_net and net33213 at 503.152 142.032 um, ...
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Every one of the 84 violations in ``violations.txt`` names a clock trunk
+net (``core_clk_trunk_*`` or ``scan_clk_trunk_*``) as one side. The other
+markers in the split tiles' reports, on M2 and M3, are not among the
+item's violations. The trunks carry the non-default rule of the sixth pass
+(0.16 um wide, 0.064 um spacing on M6 and M7, ``flow/scripts/top_cts.tcl``).
+The technology LEF's spacing table for M6 and M7 asks 0.072 um for any wire
+wider than 0.033 um, so the rule spaces the trunks closer than the kit
+allows for their width. Sign-off holds them to the LEF. The router followed
+the rule, and its own DRC at the end of every route reported 0 violations.
+This is the first finished top with these trunks, since the fifth pass's
+routing item never finished. The next top route needs the rule's spacing
+at the LEF's value at least. The row ``atu_top:routing`` stands with these
+figures.
 
 Hand-off views and constraints
 ------------------------------

@@ -371,11 +371,11 @@ in this folder, named in the last column by title.
      - Eighth pass: micro-TLB fills clear the entries they overlap
    * - Eighth pass of the top, ECO round 4 and sign-off
      - atu_top
-     - GDS, sign-off in groups (not signed off: clocks, sdc 'tool:' rows; routing item without a verdict, with trunk spacing markers in its tiles; IR, grid, placement, power, macros pass)
+     - GDS, sign-off in groups (not signed off: clocks, sdc 'tool:' rows; routing: 84 spacing violations at the clock trunks' non-default spacing; IR, grid, placement, power, macros pass)
      - +21.8 (sign-off, func SS)
      - 0
      - +6.0 (sign-off, func FF)
      - 0
-     - 0 router; sign-off drc and lvs pass
+     - 0 router; sign-off drc and lvs pass; 84 trunk spacing violations in sign-off's routing check
      - -
      - Eighth pass: sign-off of the top

@@ -45,10 +45,9 @@ These are still open:
 - the clocks check: 9 of 5,947 register clock pins are over the 60 ps slew
   limit at TT, worst 80.7 ps;
 - the sdc check's port-link rows ('tool:');
-- the routing rules check. It had no verdict when this landed, but its
-  tiles show spacing markers against the clock trunks. The trunks'
-  non-default spacing (0.064 um) is below the kit's 0.072 um for wide
-  wires on M6 and M7;
+- the routing rules check: 84 spacing violations on M6 and M7, each
+  against a clock trunk, whose non-default spacing (0.064 um) is below
+  the kit's 0.072 um for wide wires;
 - in the own checks, flat timing across both levels: functional setup at SS
   is -51.8 ps on the port link `port3_rsp_ready`, and shift-mode hold is
   -11.9 ps at FF on `ahb_hreadyout`;
@@ -168,12 +167,14 @@ off in groups (Eighth pass: sign-off of the top); what it misses stands in
   its registers later than core_clk, which alone spreads scan_clk across
   the hierarchy; that is not yet addressed.
 - Routing rules at the top: the layout group on the eighth pass's top
-  passed placement, grid, power, IR and macros. Its routing item had no
-  verdict when this landed. The tiles that it had split held 300 markers,
-  173 of them against a clock trunk net. The trunks' non-default rule
-  (0.16 um wide, 0.064 um spacing on M6 and M7, `flow/scripts/top_cts.tcl`)
-  spaces them closer than the technology LEF's 0.072 um for wires wider
-  than 0.033 um. The router's own DRC read 0 violations.
+  passed placement, grid, power, IR and macros. Its routing item fails on
+  Metal Spacing, at 79 places on M6 and 5 on M7, each against a clock
+  trunk net. The trunks' non-default rule (0.16 um wide, 0.064 um spacing
+  on M6 and M7, `flow/scripts/top_cts.tcl`) spaces them closer than the
+  technology LEF's 0.072 um for wires wider than 0.033 um. Sign-off holds
+  them to the LEF, and the router, which followed the rule, read 0
+  violations. The next top route needs the rule's spacing at the LEF's
+  value.
 - Slew at the top: the ECO's `repair_design` times nets on placement
   estimates, so after the repairs the ECO upsizes the drivers of the slew
   misses that remain. A long net whose wire sets the slew takes the
