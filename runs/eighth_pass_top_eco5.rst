@@ -219,4 +219,7 @@ Not run on this top: sign-off (none of its groups), ``make views`` and the
 hand-off check, scan-sim, xcheck and the port-path check. ``make
 cell-targets`` passes (top outline 850.61 x 282.96 um, ratio 3.006; eight
 partitions in one row; hold report at both levels). The picture of the finished top is
-``runs/pictures/top_final_eco5.png``.
+``runs/pictures/top_final_eco5.png``. That file is the GDS stage's KLayout
+drawing, which holds only the die outline. The record Eighth pass: the
+top's sixth, seventh and eighth ECO rounds draws its top from the final
+database instead.

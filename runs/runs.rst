@@ -389,3 +389,23 @@ in this folder, named in the last column by title.
      - 0 (detailed route)
      - -
      - Eighth pass: the top's fifth ECO round
+   * - Eighth pass of the top, ECO rounds 6 and 7
+     - atu_top
+     - GDS; sign-off timing group on round 7 (electrical: 2 slew misses at SS; slack, clocks pass; sdc 'tool:' rows open)
+     - +20.1 (finish report, SS)
+     - 0
+     - -4.7 (finish report, SS, scan_en to SE; sign-off slack passes)
+     - 0
+     - 0 (detailed route, each round)
+     - -
+     - Eighth pass: the top's sixth, seventh and eighth ECO rounds
+   * - Eighth pass of the top, ECO round 8 and sign-off
+     - atu_top
+     - GDS; sign-off in groups cut short by the machine running out of memory (logic, gatesim, crossings, placement, power, grid pass; timing group again alone: slack, electrical, parasitics, corners pass; clocks, sdc, constrained, exceptions not finished; drc, lvs, ir, macros, routing not run)
+     - +20.1 (sign-off, func SS); +3.6 (flat timing, func SS)
+     - 0
+     - +6.0 (sign-off, FF); -4.7 (finish report, scan_en to SE)
+     - 0
+     - 0 (detailed route); sign-off drc not run
+     - -
+     - Eighth pass: the top's sixth, seventh and eighth ECO rounds

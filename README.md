@@ -11,7 +11,7 @@ x86-64 page tables over an AXI4 read port. Host invalidations purge every
 level before their completion returns. The block is built in ASAP7 at a
 1.0 GHz core clock.
 
-![Finished top level of the eighth pass, after its fifth ECO round](runs/pictures/top_final_eco5.png)
+![Finished top level of the eighth pass, after its eighth ECO round](runs/pictures/top_final_eco8.png)
 
 **Status: not signed off.** Both levels are laid out on the current RTL
 (eighth pass). In that RTL, a micro-TLB fill clears every entry of its PASID
@@ -24,48 +24,52 @@ The partition gives SIGNOFF PASS: setup +52.9 ps, hold +2.3 ps,
 utilization 58.0% (Eighth pass: micro-TLB fills clear the entries they
 overlap).
 
-The top took a fourth ECO round, which put repeaters on the `scan_mode` net
-to the partitions, and was then signed off in groups (Eighth pass: sign-off
-of the top). On that top these checks pass:
+The top has taken eight ECO rounds, each a stage of its own
+(`flow/Makefile.topback`). The last three are recorded in Eighth pass: the
+top's sixth, seventh and eighth ECO rounds:
 
-- logic: size, structure, equivalence, RTL match, crossings;
-- gatesim;
-- slack in every mode and corner: worst setup +21.8 ps (functional, SS),
-  worst hold +6.0 ps (functional, FF);
-- electrical, parasitics, corners, constrained, exceptions;
-- DRC on the windows that sign-off draws;
-- LVS;
-- placement, grid, power and macros;
-- IR: VDD 1.33% and VSS 1.49%, against 2%.
+- Round 6 (`flow/scripts/top_eco_reroute.tcl`) routes the clock trunks
+  again on M6 and M7, together with the 448 nets beside them.
+- Round 7 (`flow/scripts/top_eco_scan_delay.tcl`) puts four buffers on
+  scan_clk ahead of the fabric_clk mux. Only shift mode uses that input.
+- Round 8 is one round of `eco.tcl`'s sessions. It buffers the four nets
+  over the slew limit that sign-off found on round 7's top.
 
-It failed the clocks check (9 register clock pins over the 60 ps slew
-limit at TT, worst 80.7 ps) and the routing rules check (84 spacing
-violations on M6 and M7 against the clock trunks, whose rule spaced them
-0.064 um where the kit asks 0.072 um). The sdc check's port-link rows are
-open as 'tool:' rows.
+**Sign-off of the eighth round's top is incomplete.** Three groups ran side
+by side with two own checks, and the machine ran out of memory: the
+kernel killed sign-off's timing, DRC, LVS and the rest of the layout
+sessions. Before that, these passed on this top: size, structure,
+equivalence, RTL match, gatesim, crossings, placement, power and grid.
+The timing group was then run again alone (`signoff run --only timing
+-j 5`). Its slack, electrical, parasitics and corners items pass on this
+top: setup +20.1 ps (functional, SS), hold +6.0 ps (FF, both modes), and
+no pin over the slew limit. Its clocks, sdc, constrained and exceptions
+items had not finished when work stopped, and the run was ended.
 
-A fifth ECO round (`flow/scripts/top_eco_flat.tcl`) now follows. It judges
-the top's ports in flat timing across both levels as well as alone,
-replaces a hold buffer on the link `port3_rsp_ready`, adds hold buffers
-at 14 outputs, splits the two clock leaves over the slew target, and routes
-the trunks again with their rule's spacing at 0.08 um (Eighth pass: the
-top's fifth ECO round). **Sign-off has not been run on the top that this
-round finishes.** Its finish report reads setup +20.2 ps at SS and hold
-+4.7 ps at FF. On it:
+On the seventh round's top (the same top but for round 8's four buffers),
+sign-off's timing group passed slack in every mode and corner, clocks,
+corners, parasitics, constrained and exceptions. It failed electrical on
+two pins over the 320 ps slew limit at SS (380.1 and 353.8 ps), which
+round 8 buffers. The sdc check's port-link rows are open as 'tool:' rows.
+DRC, LVS, IR, macros and the routing rules have not been judged on any
+top since the fourth round's. The fourth round's top passed DRC, LVS, IR
+and macros, and failed the routing rules on 84 spacing violations at the
+clock trunks. Rounds 5 and 6 route the trunks again at 0.08 um spacing
+(the router reads 0 violations).
 
-- flat timing across both levels meets every port link and every hold
-  check, and misses functional setup at SS by 2.4 ps (TNS -5.4 ps) on the
-  core_clk inputs `inv_req_valid` and `axi_rvalid`;
-- the clock targets miss core_clk skew across the hierarchy (104.4 ps
-  against 100; 88.2 ps before the round), scan_clk skew at the top
-  (96.6 ps against 80) and across the hierarchy (209.4 ps against 100);
-- a probe at TT reads no register clock pin over 60 ps (worst 53.4 ps);
+The own checks on the eighth round's top:
+
+- flat timing across both levels meets setup and hold in both modes at
+  SS, TT and FF (worst functional setup +3.6 ps at SS, shift-mode hold
+  +5.1 ps at FF);
+- the clock targets meet all but scan_clk skew across the hierarchy
+  (164.3 ps against 100);
 - the hold report passes (top hold buffers 8.03% against 10%).
 
 The hand-off views and constraints were built and checked on the fourth
 round's top (`make handoff-check` loads and times all twelve files); they
-have not been built again on the fifth round's. Each miss stands in
-`signoff/pending` with its figure.
+have not been built again since. Each miss stands in `signoff/pending` with
+its figure.
 
 The RTL was frozen at commit de7a270 (moated-ATU plan, section RTL freeze).
 It has changed since only in commit 1a974dd.
@@ -90,20 +94,20 @@ clear the entries they overlap), unless the row names another run.
 | Setup at SS, placed top | met | core_clk +11.9 ps, fabric_clk +61.3 ps (ideal clocks) | Second top floorplan and clock tree |
 | Setup, routed partition | met | +52.9 ps, worst over modes and corners (functional, SS) | `signoff run` on the partition, `runs/signoff.csv` (Eighth pass: micro-TLB fills clear the entries they overlap) |
 | Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+2.3 ps worst, shift at SS); own report at TT: func +11.9 ps, shift +11.9 ps | `signoff run` on the partition; `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap) |
-| Setup, routed top | met | fourth round, sign-off: met in both modes at every corner, worst +21.8 ps (functional, SS). Fifth round, finish report +20.2 ps at SS (sign-off not run); flat timing across both levels: functional setup at SS -2.4 ps (TNS -5.4 ps) on the core_clk inputs `inv_req_valid` and `axi_rvalid`, every port link met | `signoff run --only logic,timing,gatesim` on the top (Eighth pass: sign-off of the top); finish report and `make flat-timing` (Eighth pass: the top's fifth ECO round) |
-| Hold, routed top | met in both modes | fourth round, sign-off: met in both modes at every corner, worst +6.0 ps (functional, FF). Fifth round, finish report +4.7 ps at FF (sign-off not run); flat timing: met in both modes at every corner, worst +2.9 ps (shift, FF); own report at TT: func +13.7 ps, shift +9.3 ps | `signoff run --only logic,timing,gatesim` (Eighth pass: sign-off of the top); `make flat-timing`, `make report-hold` (Eighth pass: the top's fifth ECO round) |
-| Hold buffers | 8% partition, 10% top | 2.46% partition (1,519 cells, 118.1 um2); top 8.03% of its cell area (5,036 cells, 514.0 um2) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap; Eighth pass: the top's fifth ECO round) |
+| Setup, routed top | met | seventh round, sign-off: met in both modes at every corner, worst +20.1 ps (functional, SS). Eighth round, sign-off: met in both modes at every corner, worst +20.1 ps (functional, SS); finish report +20.1 ps at SS; flat timing across both levels met in both modes at every corner, worst +3.6 ps (functional, SS) | `signoff run --only logic,timing,gatesim` on the seventh round's top and `--only timing` on the eighth's; finish report and `make flat-timing` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
+| Hold, routed top | met in both modes | seventh round, sign-off: met in both modes at every corner, worst +6.0 ps. Eighth round, sign-off: met in both modes at every corner, worst +6.0 ps (FF); flat timing met in both modes at every corner, worst +5.1 ps (shift, FF); own report at TT: func +13.7 ps, shift +9.4 ps; the finish report's flow constraints, with `scan_en` free, read -4.7 ps at SS and -1.1 ps at FF from `scan_en` to three scan-enable pins, which neither sign-off mode times (Open items) | `signoff run --only logic,timing,gatesim` on the seventh round's top and `--only timing` on the eighth's; `make flat-timing`, `make report-hold` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
+| Hold buffers | 8% partition, 10% top | 2.46% partition (1,519 cells, 118.1 um2); top 8.03% of its cell area (5,036 cells, 514.0 um2) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap; Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
 | SLVT | at most 25% a level | 1.0% partition, 1.8% top (eighth pass) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap; Eighth pass: sign-off of the top) |
 | Partition utilization | 58% | 58.0% final (the own check's band is 56 to 60%, and it passes) | `make check-floorplan-final-atu_port` (Eighth pass: micro-TLB fills clear the entries they overlap) |
 | Partition outline | about 2:1 | 66.3 x 132.6 um | Sixth pass: the top's clock trunk on wide upper metal, and a larger partition |
 | Top outline | about 3:1 | 839.8 x 280.8 um | Second top floorplan and clock tree |
 | Channels between partitions | at most 12 um | 10 um | Second top floorplan and clock tree |
-| Clock skew within a domain | 80 ps | partition at TT: pclk 35.1, core_clk and scan_clk 34.9 ps or less; top at TT: core_clk 44.0, fabric_clk 54.5, scan_clk 96.6 ps (over) | `make clock-targets` (Eighth pass: the top's fifth ECO round) |
-| Insertion within a level | 350 ps | partition at TT, latest register: scan_clk 271.9 ps and below; top at TT: core_clk 301.6, fabric_clk 347.7, scan_clk 339.9 ps | `make clock-targets` (Eighth pass: the top's fifth ECO round) |
-| Top pin to partition registers | 595 ps | at TT: core_clk 362.0, pclk 237.5 to 237.9, scan_clk 452.8 ps | `make clock-targets` (Eighth pass: the top's fifth ECO round) |
-| Skew across the hierarchy | 100 ps | at TT: core_clk 104.4 (over; 88.2 before the fifth round), fabric_clk 54.5, pclk 35.0 to 35.1, scan_clk 209.4 ps (over) | `make clock-targets` (Eighth pass: the top's fifth ECO round) |
-| Static IR drop | 3% a rail (1% partition, 2% top) | partition VSS 0.22%, VDD 0.23%; top (eighth pass): VDD 1.33%, VSS 1.49% | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only layout` on the top (Eighth pass: sign-off of the top) |
-| DRC, LVS | clean | partition passes (eighth pass); top (eighth pass): the DRC deck finds nothing on the 499 windows that sign-off draws of 2,494, and LVS passes (7 of 7) | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only drc,lvs` on the top (Eighth pass: sign-off of the top) |
+| Clock skew within a domain | 80 ps | partition at TT: pclk 35.1, core_clk and scan_clk 34.9 ps or less; top at TT: core_clk 43.2, fabric_clk 54.7, scan_clk 54.4 ps | `make clock-targets` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
+| Insertion within a level | 350 ps | partition at TT, latest register: scan_clk 271.9 ps and below; top at TT: core_clk 303.6, fabric_clk 348.6, scan_clk 341.6 ps | `make clock-targets` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
+| Top pin to partition registers | 595 ps | at TT: core_clk 349.2, pclk 237.5 to 237.9, scan_clk 451.6 ps | `make clock-targets` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
+| Skew across the hierarchy | 100 ps | at TT: core_clk 88.8, fabric_clk 54.7, pclk 35.0 to 35.1, scan_clk 164.3 ps (over) | `make clock-targets` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
+| Static IR drop | 3% a rail (1% partition, 2% top) | partition VSS 0.22%, VDD 0.23%; top (eighth pass, fourth ECO round; not judged since): VDD 1.33%, VSS 1.49% | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only layout` on the top (Eighth pass: sign-off of the top) |
+| DRC, LVS | clean | partition passes (eighth pass); top (eighth pass, fourth ECO round; not judged since): the DRC deck finds nothing on the 499 windows that sign-off draws of 2,494, and LVS passes (7 of 7) | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only drc,lvs` on the top (Eighth pass: sign-off of the top) |
 
 ## Using the repository
 
@@ -155,35 +159,38 @@ The documents are in `doc/`, in reStructuredText.
 
 The design is not signed off. The partition gives SIGNOFF PASS on the
 eighth pass, on the current RTL (Eighth pass: micro-TLB fills clear the
-entries they overlap). The eighth pass's top after its fourth ECO round was
-signed off in groups (Eighth pass: sign-off of the top). The fifth ECO round
-then changed it (Eighth pass: the top's fifth ECO round), and sign-off has
-not been run on the result. What each misses stands in `signoff/pending`
-with its figures. In short:
+entries they overlap). The eighth pass's top after its eighth ECO round was
+signed off in groups (Eighth pass: the top's sixth, seventh and eighth ECO
+rounds). What each level misses stands in `signoff/pending` with its
+figures. In short:
 
-- Sign-off of the fifth round's top: none of its groups has run. The
-  routing rules item failed after the fourth round on 84 spacing
-  violations at the clock trunks, and the clocks item on 9 register clock
-  pins over 60 ps at TT. The round sets the trunk rule's spacing to 0.08 um
-  on M6 and M7 and reroutes the trunks (the router reads 0 violations), and
-  splits the two leaf nets over the slew target (a probe at TT reads 53.4 ps
-  at worst). Both rows stay until sign-off judges that top.
-- Flat timing across both levels (`make flat-timing`, the stand-in for the
-  port-link 'tool:' rows) misses functional setup at SS by 2.4 ps (TNS
-  -5.4 ps) on the core_clk inputs `inv_req_valid` and `axi_rvalid`, whose
-  budgets count from the mean core_clk arrival over both levels. Every port
-  link and every hold check meets. The fourth round's top read -51.8 ps on
-  `port3_rsp_ready`, whose three hold buffers the top's shift-mode hold
-  had asked for, and -11.9 ps of shift-mode hold at `ahb_hreadyout`.
-- Top clock targets (`make clock-targets`, TT): core_clk skew across the
-  hierarchy is 104.4 ps against 100 (88.2 ps before the fifth round). The
-  partitions' registers take core_clk 15.2 ps later since the trunks were
-  routed again at the wider spacing, and the routes were not compared.
-  scan_clk skew misses at the top (96.6 ps against 80) and across the
-  hierarchy (209.4 ps against 100). Within the partition, scan_clk reaches
-  its registers about 156 ps later than core_clk at SS, which alone spreads
-  scan_clk across the hierarchy; that is not yet addressed. Every insertion
-  meets 350 ps.
+- Sign-off of the eighth round's top: the logic group, gatesim, placement,
+  power and grid pass, and so do slack, electrical, parasitics and corners
+  in a second run of the timing group alone. Its clocks, sdc, constrained
+  and exceptions items did not finish. DRC, LVS, IR, macros and the
+  routing rules were not judged, since the machine ran out of memory. The
+  routing row in `signoff/pending` stays with the fourth round's figures.
+- Top clock targets (`make clock-targets`, TT): scan_clk skew across the
+  hierarchy is 164.3 ps against 100. The partitions' registers take
+  scan_clk at up to 451.6 ps, and the top's own scan_clk insertion may not
+  pass 350 ps, so the top cannot close the gap. Within the partition,
+  scan_clk reaches its registers about 156 ps later than core_clk at SS.
+  Mending that needs the partition's clock tree laid out again, and both
+  levels after it; that has not been done. The fifth pass read 124.2 ps
+  here, with the top's scan_clk insertion at 584 ps against 350. Every
+  other clock target meets: core_clk skew across the hierarchy 88.8 ps, the
+  top's scan_clk skew 54.4 ps.
+- The finish report reads the flow's constraints, in which `scan_en` is
+  free. It reads hold -4.7 ps at SS (TNS -8.5 ps) and -1.1 ps at FF from
+  the input `scan_en` to the scan-enable pins of three AHB registers. Round
+  7 clocks those registers later in shift mode. Both of sign-off's modes
+  hold `scan_en` by case analysis, so neither sign-off nor flat timing
+  times these paths. They were not mended.
+- Code repeated across ECO rounds: the route-retry loop (DRT-1231) is
+  repeated in `flow/scripts/top_eco_flat.tcl`,
+  `flow/scripts/top_eco_reroute.tcl` and
+  `flow/scripts/top_eco_scan_delay.tcl`, since a change to a round's script
+  reruns that round and every later one.
 - Top port links against the partitions' views: the top alone reads a
   link's functional setup at SS about 100 ps wider than flat timing counts
   it from the partitions' registers, and its shift-mode hold about 40 ps
@@ -191,17 +198,16 @@ with its figures. In short:
   `HB4xp67` on 1,528 of the 1,536 link nets. The fifth round judges the
   links in both pictures; the constraints themselves still count the
   budgets as before.
-- The fifth round's first two runs on this top finished with setup at SS
-  of -55.8 and -59.4 ps, from repairs of its `eco.tcl` sessions (Eighth
-  pass: the top's fifth ECO round); the round as committed avoids both
-  causes, and its run gives +20.2 ps in the finish report.
 - Slew at the top: the ECO's `repair_design` times nets on placement
   estimates, so after the repairs the ECO upsizes the drivers of the slew
   misses that remain. A long net whose wire sets the slew takes the
   repeater chain of the fourth round (`flow/scripts/eco_repeaters.tcl`). On
-  the eighth pass, that round mended the `scan_mode` net to the partitions
-  (up to 2,457 ps at SS on 679 um of wire), and sign-off's electrical check
-  passes.
+  the seventh round's top, sign-off read two pins over the limit at SS on
+  long M6 nets beside the rerouted trunks (380.1 and 353.8 ps against
+  320). The SLVT flavour of their drivers read 345.0 and 333.1 ps in the
+  ECO's own session. Round 8 buffers the nets instead (`repair_design`
+  in its functional session at SS); its routed result is judged by
+  sign-off's electrical check, which passes on the eighth round's top.
 - ECO estimates against routed results: each round's repair is judged on
   the next round's extraction. The repair's own slacks start from other
   figures than the session's extracted report (read from the logs, not
