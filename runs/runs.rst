@@ -409,3 +409,13 @@ in this folder, named in the last column by title.
      - 0 (detailed route); sign-off drc not run
      - -
      - Eighth pass: the top's sixth, seventh and eighth ECO rounds
+   * - Eighth pass of the top, sign-off of ECO round 8
+     - atu_top
+     - sign-off check by check, no whole run (clocks, constrained, exceptions, macros, IR, DRC and LVS pass; routing: 3 M6 spacing violations; sdc 'tool:' rows open)
+     - +20.1 (sign-off, func SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - 3 (sign-off routing check, M6 spacing at the trunks); sign-off drc passes
+     - -
+     - Eighth pass: sign-off of the top's eighth ECO round

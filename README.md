@@ -35,27 +35,24 @@ top's sixth, seventh and eighth ECO rounds:
 - Round 8 is one round of `eco.tcl`'s sessions. It buffers the four nets
   over the slew limit that sign-off found on round 7's top.
 
-**Sign-off of the eighth round's top is incomplete.** Three groups ran side
-by side with two own checks, and the machine ran out of memory: the
-kernel killed sign-off's timing, DRC, LVS and the rest of the layout
-sessions. Before that, these passed on this top: size, structure,
-equivalence, RTL match, gatesim, crossings, placement, power and grid.
-The timing group was then run again alone (`signoff run --only timing
--j 5`). Its slack, electrical, parasitics and corners items pass on this
-top: setup +20.1 ps (functional, SS), hold +6.0 ps (FF, both modes), and
-no pin over the slew limit. Its clocks, sdc, constrained and exceptions
-items had not finished when work stopped, and the run was ended.
+**Sign-off of the eighth round's top, check by check.** The groups ran
+with `--only`, one or two at a time, since the machine has 47 GB and no
+swap (Eighth pass: the top's sixth, seventh and eighth ECO rounds; Eighth
+pass: sign-off of the top's eighth ECO round). No whole run was made, so
+there is no verdict, and `levels`, `goals`, `faults`, `rebuilt` and
+`record` were not checked on this top; the function group (`lock`,
+`design`, `bench`, `coverage`, `mutants`) runs in `make ci` on the RTL. On this top:
 
-On the seventh round's top (the same top but for round 8's four buffers),
-sign-off's timing group passed slack in every mode and corner, clocks,
-corners, parasitics, constrained and exceptions. It failed electrical on
-two pins over the 320 ps slew limit at SS (380.1 and 353.8 ps), which
-round 8 buffers. The sdc check's port-link rows are open as 'tool:' rows.
-DRC, LVS, IR, macros and the routing rules have not been judged on any
-top since the fourth round's. The fourth round's top passed DRC, LVS, IR
-and macros, and failed the routing rules on 84 spacing violations at the
-clock trunks. Rounds 5 and 6 route the trunks again at 0.08 um spacing
-(the router reads 0 violations).
+- pass: size, structure, equivalence, RTL match, gatesim, crossings,
+  placement, power, grid, macros, IR (VSS 1.48%, VDD 1.33% against 2%),
+  slack (setup +20.1 ps, functional, SS; hold +6.0 ps, FF), electrical,
+  parasitics, corners, clocks (clock-pin slew 54.6 ps against 60),
+  constrained and exceptions, DRC (the kit's deck on the 499 windows that
+  sign-off draws of 2,494) and LVS (7 of 7)
+- open: the routing rules, on three M6 spacing violations at the clock
+  trunks (gaps of 0.032 um against 0.072), all laid by the eighth round's
+  route. The fourth round's 84 trunk violations are gone.
+- open as 'tool:' rows: the sdc check's two port-link rows.
 
 The own checks on the eighth round's top:
 
@@ -66,10 +63,9 @@ The own checks on the eighth round's top:
   (164.3 ps against 100);
 - the hold report passes (top hold buffers 8.03% against 10%).
 
-The hand-off views and constraints were built and checked on the fourth
-round's top (`make handoff-check` loads and times all twelve files); they
-have not been built again since. Each miss stands in `signoff/pending` with
-its figure.
+The hand-off views and constraints were built on the eighth round's top
+(`make views`), and `make handoff-check` loads and times all twelve SDC
+files. Each miss stands in `signoff/pending` with its figure.
 
 The RTL was frozen at commit de7a270 (moated-ATU plan, section RTL freeze).
 It has changed since only in commit 1a974dd.
@@ -94,8 +90,8 @@ clear the entries they overlap), unless the row names another run.
 | Setup at SS, placed top | met | core_clk +11.9 ps, fabric_clk +61.3 ps (ideal clocks) | Second top floorplan and clock tree |
 | Setup, routed partition | met | +52.9 ps, worst over modes and corners (functional, SS) | `signoff run` on the partition, `runs/signoff.csv` (Eighth pass: micro-TLB fills clear the entries they overlap) |
 | Hold, routed partition | met in both modes | met at SS, TT and FF in both modes (+2.3 ps worst, shift at SS); own report at TT: func +11.9 ps, shift +11.9 ps | `signoff run` on the partition; `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap) |
-| Setup, routed top | met | seventh round, sign-off: met in both modes at every corner, worst +20.1 ps (functional, SS). Eighth round, sign-off: met in both modes at every corner, worst +20.1 ps (functional, SS); finish report +20.1 ps at SS; flat timing across both levels met in both modes at every corner, worst +3.6 ps (functional, SS) | `signoff run --only logic,timing,gatesim` on the seventh round's top and `--only timing` on the eighth's; finish report and `make flat-timing` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
-| Hold, routed top | met in both modes | seventh round, sign-off: met in both modes at every corner, worst +6.0 ps. Eighth round, sign-off: met in both modes at every corner, worst +6.0 ps (FF); flat timing met in both modes at every corner, worst +5.1 ps (shift, FF); own report at TT: func +13.7 ps, shift +9.4 ps; the finish report's flow constraints, with `scan_en` free, read -4.7 ps at SS and -1.1 ps at FF from `scan_en` to three scan-enable pins, which neither sign-off mode times (Open items) | `signoff run --only logic,timing,gatesim` on the seventh round's top and `--only timing` on the eighth's; `make flat-timing`, `make report-hold` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
+| Setup, routed top | met | sign-off: met in both modes at every corner, worst +20.1 ps (functional, SS); flat timing across both levels: met in both modes at every corner, worst +3.6 ps (functional, SS) | `signoff run --only timing` on the eighth round's top; `make flat-timing` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
+| Hold, routed top | met in both modes | sign-off: met in both modes at every corner, worst +6.0 ps (FF); flat timing: met in both modes at every corner, worst +5.1 ps (shift, FF); own report at TT: func +13.7 ps, shift +9.4 ps; the finish report's flow constraints, with `scan_en` free, read -4.7 ps at SS and -1.1 ps at FF from `scan_en` to three scan-enable pins, which neither sign-off mode times (Open items) | `signoff run --only timing` on the eighth round's top; `make flat-timing`, `make report-hold` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
 | Hold buffers | 8% partition, 10% top | 2.46% partition (1,519 cells, 118.1 um2); top 8.03% of its cell area (5,036 cells, 514.0 um2) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap; Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
 | SLVT | at most 25% a level | 1.0% partition, 1.8% top (eighth pass) | `make report-hold` (Eighth pass: micro-TLB fills clear the entries they overlap; Eighth pass: sign-off of the top) |
 | Partition utilization | 58% | 58.0% final (the own check's band is 56 to 60%, and it passes) | `make check-floorplan-final-atu_port` (Eighth pass: micro-TLB fills clear the entries they overlap) |
@@ -106,8 +102,10 @@ clear the entries they overlap), unless the row names another run.
 | Insertion within a level | 350 ps | partition at TT, latest register: scan_clk 271.9 ps and below; top at TT: core_clk 303.6, fabric_clk 348.6, scan_clk 341.6 ps | `make clock-targets` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
 | Top pin to partition registers | 595 ps | at TT: core_clk 349.2, pclk 237.5 to 237.9, scan_clk 451.6 ps | `make clock-targets` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
 | Skew across the hierarchy | 100 ps | at TT: core_clk 88.8, fabric_clk 54.7, pclk 35.0 to 35.1, scan_clk 164.3 ps (over) | `make clock-targets` (Eighth pass: the top's sixth, seventh and eighth ECO rounds) |
-| Static IR drop | 3% a rail (1% partition, 2% top) | partition VSS 0.22%, VDD 0.23%; top (eighth pass, fourth ECO round; not judged since): VDD 1.33%, VSS 1.49% | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only layout` on the top (Eighth pass: sign-off of the top) |
-| DRC, LVS | clean | partition passes (eighth pass); top (eighth pass, fourth ECO round; not judged since): the DRC deck finds nothing on the 499 windows that sign-off draws of 2,494, and LVS passes (7 of 7) | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only drc,lvs` on the top (Eighth pass: sign-off of the top) |
+| Register clock-pin slew | at most 60 ps at TT | top 54.6 ps | `signoff run --only clocks,sdc,constrained,exceptions` on the top (Eighth pass: sign-off of the top's eighth ECO round) |
+| Routing rules | clean | partition passes (eighth pass); top: no open or short; 3 M6 spacing violations at the clock trunks | `signoff run --only macros,routing,antenna,ir` on the top (Eighth pass: sign-off of the top's eighth ECO round) |
+| Static IR drop | 3% a rail (1% partition, 2% top) | partition VSS 0.22%, VDD 0.23%; top VSS 1.48%, VDD 1.33% | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only macros,routing,antenna,ir` on the top (Eighth pass: sign-off of the top's eighth ECO round) |
+| DRC, LVS | clean | partition passes (eighth pass); top: the DRC deck finds nothing on the 499 windows that sign-off draws of 2,494, and LVS passes (7 of 7) | `signoff run` on the partition (Eighth pass: micro-TLB fills clear the entries they overlap); `signoff run --only drc,lvs` on the top (Eighth pass: sign-off of the top's eighth ECO round) |
 
 ## Using the repository
 
@@ -160,26 +158,30 @@ The documents are in `doc/`, in reStructuredText.
 The design is not signed off. The partition gives SIGNOFF PASS on the
 eighth pass, on the current RTL (Eighth pass: micro-TLB fills clear the
 entries they overlap). The eighth pass's top after its eighth ECO round was
-signed off in groups (Eighth pass: the top's sixth, seventh and eighth ECO
-rounds). What each level misses stands in `signoff/pending` with its
-figures. In short:
+signed off check by check, with no whole run (Eighth pass: sign-off of the
+top's eighth ECO round). What each level misses stands in
+`signoff/pending` with its figures. In short:
 
-- Sign-off of the eighth round's top: the logic group, gatesim, placement,
-  power and grid pass, and so do slack, electrical, parasitics and corners
-  in a second run of the timing group alone. Its clocks, sdc, constrained
-  and exceptions items did not finish. DRC, LVS, IR, macros and the
-  routing rules were not judged, since the machine ran out of memory. The
-  routing row in `signoff/pending` stays with the fourth round's figures.
+- Routing rules at the top: three M6 spacing violations, each a gap of
+  0.032 um (against 0.072) beside a 0.16 um clock trunk wire. The eighth
+  round's detailed route laid them, beside `core_clk_trunk_pair01_1_net`
+  (twice, by `net37789`, a net of that round's slew repair) and beside
+  `scan_clk_trunk_root_net`; its own check read 0 violations. The sixth
+  round, which routes the trunks together with their neighbours, left
+  none. Routing these nets so once more was not run.
 - Top clock targets (`make clock-targets`, TT): scan_clk skew across the
-  hierarchy is 164.3 ps against 100. The partitions' registers take
-  scan_clk at up to 451.6 ps, and the top's own scan_clk insertion may not
-  pass 350 ps, so the top cannot close the gap. Within the partition,
-  scan_clk reaches its registers about 156 ps later than core_clk at SS.
-  Mending that needs the partition's clock tree laid out again, and both
-  levels after it; that has not been done. The fifth pass read 124.2 ps
-  here, with the top's scan_clk insertion at 584 ps against 350. Every
-  other clock target meets: core_clk skew across the hierarchy 88.8 ps, the
-  top's scan_clk skew 54.4 ps.
+  hierarchy is 164.3 ps against 100. The top's registers take scan_clk at
+  287.2 to 341.6 ps, and its insertion may not pass 350 ps. The partitions'
+  registers take it at 384.9 to 451.6 ps: the trunk reaches their pins at
+  140 to 164 ps (`u_port3` and `u_port4` 20 ps later, on legs of 32 and
+  35 um of M4), and inside a partition scan_clk takes 237 to 272 ps. There,
+  it leaves the pclk mux 49 ps after pclk does, and three balancing buffers
+  on the pclk tree's ungated branch add 61 ps. With the partition as it is,
+  no change at the top alone can meet 100 ps. The partition's clock tree
+  must be laid out again, then the top; that has not been done. The fifth
+  pass read 124.2 ps here, with the top's scan_clk insertion at 584 ps
+  against 350. Every other clock target meets: core_clk skew across the
+  hierarchy 88.8 ps, the top's scan_clk skew 54.4 ps.
 - The finish report reads the flow's constraints, in which `scan_en` is
   free. It reads hold -4.7 ps at SS (TNS -8.5 ps) and -1.1 ps at FF from
   the input `scan_en` to the scan-enable pins of three AHB registers. Round
@@ -200,14 +202,12 @@ figures. In short:
   budgets as before.
 - Slew at the top: the ECO's `repair_design` times nets on placement
   estimates, so after the repairs the ECO upsizes the drivers of the slew
-  misses that remain. A long net whose wire sets the slew takes the
-  repeater chain of the fourth round (`flow/scripts/eco_repeaters.tcl`). On
-  the seventh round's top, sign-off read two pins over the limit at SS on
-  long M6 nets beside the rerouted trunks (380.1 and 353.8 ps against
-  320). The SLVT flavour of their drivers read 345.0 and 333.1 ps in the
-  ECO's own session. Round 8 buffers the nets instead (`repair_design`
-  in its functional session at SS); its routed result is judged by
-  sign-off's electrical check, which passes on the eighth round's top.
+  misses that remain, and a long net whose wire sets the slew takes a
+  repeater chain (`flow/scripts/eco_repeaters.tcl`). Sign-off's extracted
+  slew can still exceed the limit where the estimate did not: the eighth
+  round buffers the two such nets that sign-off found on the seventh
+  round's top. Sign-off's electrical check passes on the eighth round's
+  top.
 - ECO estimates against routed results: each round's repair is judged on
   the next round's extraction. The repair's own slacks start from other
   figures than the session's extracted report (read from the logs, not
@@ -216,8 +216,9 @@ figures. In short:
 - Port-link budgets: sign-off reads the top's moved link delays against the
   pin of `pclk<k>`, since the partitions' views hold no register. This is
   open as a 'tool:' row, with flat timing across both levels as the
-  stand-in. It was tried again with signoff 1.6d on the eighth pass, and
-  reads unchanged.
+  stand-in. It was tried again with signoff 1.6d on the eighth round's top
+  (Eighth pass: sign-off of the top's eighth ECO round), and reads
+  unchanged.
 - The ECO stage on a routed partition stopped on DRT-1231 (a scan flop's
   SE pin without an access point) in each of three attempts on an earlier
   pass (Shift-mode ECO of the 32-entry partition). The ECO repeats a route
