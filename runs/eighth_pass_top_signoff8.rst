@@ -96,9 +96,19 @@ limit. The seventh round's database has no M6 wire of
 by the eighth round's detailed route, whose own check read 0 violations. The
 sixth round, which routed the trunks together with their neighbours, left
 none. Routing ``net37789`` and ``fabric_clk_feed_2_net`` again with the
-trunks in the sixth round's manner is the mend; it was not run, since every
-sign-off group would then have to run again on the new top. The violations
-stand in ``signoff/pending`` (``atu_top:routing``).
+trunks in the sixth round's manner is the mend. It was tried outside the
+flow: ``flow/scripts/top_eco_reroute.tcl`` with ``flow/atu_top_eco6.cfg.tcl``
+and 7 threads, on a copy of the eighth round's database in a scratch
+folder. It stripped the 35 trunks and 401 nets beside them, both nets
+above among them, and routed them (detailed route 42 minutes, peak 21.7 GB) to 0
+violations by the router's count. A probe then measured every M6 and M7
+gap between a trunk wire wider than 0.033 um and another net's wire on the
+same layer: it finds the three violations above on the eighth round's
+database (each pair from both sides), and none on the trial's. The probe
+measures those gaps alone, not sign-off's rules. The trial is not a flow
+round: it was not finished, extracted or judged by sign-off, and the top
+in the build is the eighth round's. The violations stand in
+``signoff/pending`` (``atu_top:routing``).
 
 Decks
 -----

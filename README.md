@@ -168,7 +168,9 @@ top's eighth ECO round). What each level misses stands in
   (twice, by `net37789`, a net of that round's slew repair) and beside
   `scan_clk_trunk_root_net`; its own check read 0 violations. The sixth
   round, which routes the trunks together with their neighbours, left
-  none. Routing these nets so once more was not run.
+  none. Routing them so once more cleared the three gaps in a trial
+  outside the flow (Eighth pass: sign-off of the top's eighth ECO round);
+  it is not yet a flow round, and sign-off has not judged it.
 - Top clock targets (`make clock-targets`, TT): scan_clk skew across the
   hierarchy is 164.3 ps against 100. The top's registers take scan_clk at
   287.2 to 341.6 ps, and its insertion may not pass 350 ps. The partitions'
